@@ -1,0 +1,260 @@
+Tarifa-RF specification
+=======================
+
+Tarifa-RF is the operand register file of one shader core. It holds 16 warps
+of 32 threads, each thread with 32 registers of 32 bits, in eight bank
+partitions of eight 256 x 32 SRAMs. It takes an issue stream from the
+scheduler, delivers three source operands per warp instruction on three
+128-bit buses at a fixed latency, and writes the ALU's results back four lanes
+per beat. The kit is ASAP7 and the main clock is 1.06 GHz (0.943 ns) at the
+slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports, cycle by cycle, is in the Tarifa-RF interface note.
+This note gives the structure, the sizes and the reasons for them.
+
+Storage map
+-----------
+
+- A row is eight threads of one warp register, one thread per SRAM. Thread
+  *t* sits in SRAM slot *t* mod 8 of row *t* div 8, so a warp register is four
+  rows.
+- The bank of a register is ``reg[2:0]``. Sources are in distinct banks when
+  their low three bits differ.
+- The row address inside a bank is ``{warp[3:0], reg[4:3], row[1:0]}``, which
+  fills the 256 rows of every SRAM exactly.
+- Storage is always in thread order. The lane rotation only changes which
+  thread appears on which ALU lane, on the way out and on the way back.
+
+Units
+-----
+
+============================ ======== =====================================================
+Unit                         Level    Job
+============================ ======== =====================================================
+issue register and arbiter   top      registered ``iss_ready``, bank decode, conflict degree,
+                                      stream positions, issue spacing, command registers
+configuration decode         top      16 warp rotations and the detection enable
+destination queue            top      8 entries in issue order (warp, destination, mask,
+                                      rotation, detection enable)
+write-back input             top      pin registers, tag from the queue head, broadcast to
+                                      the banks, ``wb_error``
+crossbar                     top      three buses, each selecting one bank port per beat,
+                                      registered at the east edge
+reset and clock select       top      ``rf_sync``, reset pipeline, ``rf_clock_mux``
+command and write-back input bank     registered inputs at the inner edge
+uniform flags                bank     64 flags, one per warp register of the bank
+read scheduler, row buffer   bank     fixed read schedule, ``ROW_ENTRIES`` entries of 256 bits
+rotate network and port      bank     entry and half select, lane rotation, uniform broadcast,
+                                      port register
+rotate-and-compare, assembly bank     beat rotation to thread slots, compare with the first
+                                      result, row assembly, flag update
+SRAM interface               bank     eight ``rf_sram`` with registered inputs
+============================ ======== =====================================================
+
+A bank holds no settings. Every setting that a stream or a write-back uses
+arrives with its command or beat, as it was at the instruction's handshake.
+
+Wrappers keep the kit's cells out of the logic: ``rf_sram`` (fakeram7_256x32),
+``rf_clock_gate`` (the kit's integrated clock gate), ``rf_sync`` (two-flop
+synchronizer) and ``rf_clock_mux`` (test clock select).
+
+Bank schedule and latency
+-------------------------
+
+Each bank makes one SRAM access per cycle. Reads sample the SRAMs at the end
+of even cycles and writes at the end of odd cycles, counted from the end of
+reset alike in the arbiter and in every bank. Packets are accepted only in even
+cycles, so every read of an instruction falls at a fixed offset from its
+handshake and never waits.
+
+The stages of a conflict-free read, counted in rising edges after the
+handshake cycle:
+
+===== ==========================================================
+Edge  Stage
+===== ==========================================================
+1     packet in the issue register
+2     bank decode, positions, settings look-up, command register
+3     command in the bank's input register
+4     uniform flag look-up, SRAM address register
+5     SRAM samples the address (a read slot)
+6     row in a row-buffer entry
+7     rotate into the bank's port register
+8     crossbar into the east output register, ``op_valid`` high
+===== ==========================================================
+
+The operand latency is 8 cycles, against the limit of 10. The two spare
+cycles are kept for the top's wires, should routing need a register stage in
+the command path or the crossbar.
+
+With *k* distinct sources in one bank, the bank reads the first rows of its
+streams in *k* consecutive read slots. The last stream's first row is read
+2(*k* − 1) cycles after the first, so the first beat leaves at 8 + 2(*k* − 1).
+The bank then reads one row every two cycles, which is one row per stream every
+2*k* cycles, and each stream gives a beat every *k* cycles. The crossbar holds
+the earlier streams' beats until the last stream's beat arrives, so that all
+three buses carry beat *b* together.
+
+The stream lasts 7*k* cycles after its first beat, so the next instruction may
+be accepted 8 + 2(*k* − 1) + 7*k* − 8 + 1 = 9*k* − 1 cycles after the
+handshake at the earliest, rounded up to an even cycle: 8, 18 and 26 cycles
+for *k* = 1, 2 and 3. The same spacing keeps the banks' read slots and ports
+free. For *k* = 3 followed by *k* = 3, the last read of the first instruction
+is at edge 27 and the first of the second at edge 31, and the last port beat of
+the first at edge 32 and the first of the second at edge 35.
+
+Row buffer size
+~~~~~~~~~~~~~~~
+
+An entry of stream *p* holding row *r* is filled at edge 6 + 2*p* + 2*kr* and
+is read into the port for the last time at edge 6 + 2*k* + 2*kr* + *p*. At
+*k* = 3 four entries are live at edge 12 (row 0 of each stream and row 1 of
+stream 0), and no edge has more, also across the boundary to the next
+instruction. A uniform stream keeps its single entry for all eight beats, but
+it then reads no further rows, so the count stays at four. At *k* = 2 the
+most is three, and at *k* = 1 two.
+
+``ROW_ENTRIES`` is therefore 4. The plan allowed 4 to 7. With the schedule
+fixed by the scoreboard, reading ahead gains no cycle: every read slot of a
+bank is already used at *k* = 3, and a read may not move ahead of the handshake
+that names it. Entries beyond four would hold nothing, so they are not built.
+
+Write-back
+~~~~~~~~~~
+
+Write-back beats are registered at the west pins, tagged with the head of the
+destination queue, and broadcast along the middle channel to the eight banks,
+with a valid for the destination bank alone. A bank rotates each beat from ALU
+lanes to thread slots and compares its four lanes with the instruction's first
+result. Two beats make a row, which is written in the next write slot. The
+last compare and the flag update share one cycle. Equality does not depend on
+lane position, so the compare uses the unrotated lanes and only the data
+passes through the rotator.
+
+The uniform flag is cleared by beat 0 of every write-back and set again by
+beat 7 when the mask is full, detection was enabled and all 32 results agree.
+Clearing at beat 0 comes at least one cycle before the write-back's first row
+reaches an SRAM, so no read can broadcast slot 0 of a half-written register.
+
+Reset
+-----
+
+``rst_n`` is synchronized by ``rf_sync`` in the west column and then passes
+three more register stages, the last of which is inside each bank (and its
+copy at the top), so the top and the eight banks leave reset at the same edge.
+All registers use a synchronous reset, because the kit's scan flip-flops have
+no reset pin. The minimum reset length and what each port does around reset
+are given in the interface note, section Reset.
+
+Clocks and modes
+----------------
+
+======== =========== ========= ==============================================
+Clock    Port        Period    Used in
+======== =========== ========= ==============================================
+clk      ``clk``     0.943 ns  mode ``func``
+scan_clk ``scan_clk`` 10 ns    mode ``shift`` (on port ``clk`` inside ``rf_bank``)
+======== =========== ========= ==============================================
+
+``clk`` and ``scan_clk`` meet in ``rf_clock_mux`` at the top, selected by
+``test_mode``. Every bank's ``clk`` pin and every top register is fed from
+that mux. The clock root sits near the centre of the middle channel, with a
+trunk along it to the eight bank clock pins.
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis, mode
+``shift`` holds both at 1. Clock gates (``rf_clock_gate``) sit on each
+row-buffer entry, the row assembly, the port register and the SRAM input
+registers. Their test enable is ``scan_en``, so every register shifts in mode
+``shift``.
+
+Scan
+~~~~
+
+Full scan. After the floorplan every flip-flop is replaced by the kit's scan
+flip-flop of the same drive, and after global placement the chain is stitched
+by location. Each bank has one chain from its ``scan_in`` to its
+``scan_out``. At the top the chain runs through ``u_bank0`` to ``u_bank7`` and
+then through the top's own registers. The scan flip-flop has only an inverted
+output, so the chain inverts at every stage.
+
+Timing budgets
+--------------
+
+The top's port budgets are those of the specification: ``iss_*`` inputs
+380 ps, ``wb_*`` inputs 470 ps and ``op_*`` outputs 425 ps, counted from the
+mean clock arrival at the registers. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both modes, with 5% derates early and late on cells and
+nets, and 10% on the SRAMs, whose only view is typical.
+
+Every ``rf_bank`` port is registered at its edge. Its budgets follow from the
+top's plan: a command or write-back bit leaves a top register in the middle
+channel and crosses at most about 350 um to the farthest bank, and ``op_data``
+crosses at most about 400 um of strip to the east column's select. The bank's
+SDC gives those wires most of the period, and the bank's own paths from and to
+its ports are a single register stage.
+
+Skew across the hierarchy is at most 100 ps. Each bank's tree adds its own
+insertion delay, so the top's tree is balanced against the banks' insertion
+delay read from their timing views.
+
+Floorplan
+---------
+
+Over a bank the top can route signals only on M7, which runs north to south,
+so everything that moves east or west at the top goes through channels, and
+every channel and logic column is at most 12 um wide.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+- The eight SRAMs (8.36 x 42 um, pins on the west edge on M4) form a block of
+  two rows of two facing pairs, one of each pair mirrored (MY) so that the pin
+  edges of a pair share a channel. The channel is at least 14 um wide, because
+  narrower rows beside a macro get no taps. The block is about 62 x 86 um and
+  stands against the west edge.
+- The logic region takes the rest of the width. The rotate network and port
+  register lie toward the outer (north) edge, and the write-back input,
+  rotate-and-compare, row assembly, flags and command logic toward the inner
+  (south) edge.
+- ``rd_*``, ``wb_*``, clock, reset and scan pins are on the inner edge.
+  ``op_data`` pins are on the outer edge.
+- Starting utilization is 54%, taken as synthesized cell area plus macro and
+  tap area over core area at the floorplan. The outline follows from it and
+  from the SRAM block's height.
+
+Top
+~~~
+
+- The eight banks stand in two rows of four, with 12 um columns between them.
+  The north row is R0 and the south row MX, so every bank's inner edge is on
+  the middle channel.
+- The middle channel carries the write-back broadcast and the commands east
+  (about 170 wires for each bank's pins). The north and south strips carry
+  their row's bank ports east and hold no cells, so their M2, M4 and M6 tracks
+  are all for routing. At pitches of 36, 48 and 64 nm, 12 um gives 333, 250
+  and 187 tracks, about 770 in all. A strip carries at most 384 wires, half
+  of them.
+- The west column holds the issue register, arbiter, configuration decode,
+  destination queue, reset synchronizer and write-back input registers. The
+  east column holds the last select of the crossbar and the output registers.
+- ``iss_*`` and ``wb_*`` pins are on the west edge, ``op_*`` on the east edge.
+- The vertical channels and the side columns are narrower than 14 um, so the
+  stock tap insertion leaves their rows bare. The floorplan script places a
+  tap in every row segment there, and the floorplan check in CI fails on any
+  row segment without one.
+- With banks of about 100 x 100 um the top is about 460 x 236 um, near 2:1.
+
+Power
+-----
+
+- ``rf_bank``: M1 and M2 rails, M5 and M6 straps, strapped over the SRAMs' M4
+  supply pins. The supply pins are on M6.
+- Top: a mesh on M8 and M9 with wide straps, since those layers carry nothing
+  else, and vias down to the banks' M6 pins and to the channels' rails.
+- Static IR drop is shared out between the levels, since their drops add:
+  0.8% in ``rf_bank`` and 2.2% at the top, 3% in all. The top is fed at bumps on
+  a 40 um pitch for each rail, given to sign-off as the feed points on the M9
+  straps under each bump.
+- Each SRAM counts 2.5 mW at least. The sign-off power run adds 2.5 mW to
+  each SRAM instance on top of its Liberty power at the workload's activity,
+  so every SRAM counts 2.5 mW plus its own switching.
