@@ -1,0 +1,963 @@
+#!/usr/bin/env python3
+
+import argparse
+import random
+import sys
+from collections import deque
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from tarifa_rf_model import (  # noqa: E402
+    CONFIG_DETECT, CONFIG_ROTATION, FULL_MASK, REGISTERS, WARPS,
+    Pins, TarifaRfModel, beat_cycle, conflict_degree, lane_thread)
+
+OUT_DIR = Path(__file__).resolve().parent.parent / "tb" / "vectors"
+MAX_CYCLES = 8191
+MAGIC = 0x7A21F0E5
+RECORD_BITS = 608
+
+# RECORD LAYOUT (least significant field first)
+
+INPUT_FIELDS = [
+    ("wb_data", 128), ("iss_mask", 32), ("iss_src_a", 5), ("iss_src_b", 5),
+    ("iss_src_c", 5), ("iss_src_en", 3), ("iss_dst", 5), ("iss_dst_en", 1),
+    ("iss_warp", 4), ("iss_cfg", 1), ("iss_valid", 1), ("wb_valid", 1), ("rst_n", 1),
+]
+EXPECT_FIELDS = [
+    ("op_a_data", 128), ("op_b_data", 128), ("op_c_data", 128), ("lane_care", 12),
+    ("op_beat", 3), ("beat_care", 1), ("op_valid", 1), ("valid_care", 1),
+    ("iss_ready", 1), ("ready_care", 1), ("wb_error", 1), ("error_care", 1),
+    ("uniform", 3),
+]
+
+FLAG_FIGURES = 1
+
+
+def pack(values):
+    word, shift = 0, 0
+    for name, width in INPUT_FIELDS + EXPECT_FIELDS:
+        value = values.get(name, 0)
+        assert 0 <= value < (1 << width), (name, value)
+        word |= value << shift
+        shift += width
+    assert shift <= RECORD_BITS
+    return word
+
+
+def expected_fields(out):
+    values = {}
+    care = 0
+    for bus, name in enumerate(("op_a_data", "op_b_data", "op_c_data")):
+        data = 0
+        for j, lane in enumerate(out.op_data[bus]):
+            if lane is not None:
+                data |= lane << (32 * j)
+                care |= 1 << (4 * bus + j)
+        values[name] = data
+    values["lane_care"] = care
+    for name, care_name in (("op_beat", "beat_care"), ("op_valid", "valid_care"),
+                            ("iss_ready", "ready_care"), ("wb_error", "error_care")):
+        value = getattr(out, name)
+        values[name] = 0 if value is None else value
+        values[care_name] = int(value is not None)
+    values["uniform"] = sum(int(u) << i for i, u in enumerate(out.uniform))
+    return values
+
+
+# PACKETS
+
+@dataclass
+class Packet:
+    cfg: int = 0
+    warp: int = 0
+    srcs: tuple = (None, None, None)
+    dst: object = None
+    mask: int = FULL_MASK
+    results: list = None
+    item: int = 0
+
+
+def op(warp, a=None, b=None, c=None, dst=None, mask=FULL_MASK, results=None):
+    return Packet(warp=warp, srcs=(a, b, c), dst=dst, mask=mask, results=results)
+
+
+def cfg_rotation(warp, rotation):
+    return Packet(cfg=1, warp=warp, item=CONFIG_ROTATION, mask=rotation)
+
+
+def cfg_detect(enable):
+    return Packet(cfg=1, item=CONFIG_DETECT, mask=enable)
+
+
+def cfg_item(warp, item, value):
+    return Packet(cfg=1, warp=warp, item=item, mask=value)
+
+
+@dataclass
+class Pending:
+    packet: Packet
+    accepted: int
+    k: int
+    rotation: int
+    sent: int = 0
+
+
+# ALU
+
+class Alu:
+    """Returns eight result beats for each instruction with a destination."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.pending = deque()
+        self.lag = 2       # cycles from an operand beat to its result; None: any time
+        self.rate = 1.0
+        self.hold = False
+
+    def clear(self):
+        self.pending.clear()
+
+    def earliest(self, entry):
+        if self.lag is None:
+            return entry.accepted
+        return beat_cycle(entry.accepted, entry.k, entry.sent) + self.lag
+
+    def next_beat(self, t, force=False):
+        if not self.pending:
+            return None
+        entry = self.pending[0]
+        if not force:
+            if self.hold or t < self.earliest(entry):
+                return None
+            if self.rate < 1.0 and self.rng.random() >= self.rate:
+                return None
+        b = entry.sent
+        data = 0
+        for j in range(4):
+            data |= entry.packet.results[lane_thread(b, j, entry.rotation)] << (32 * j)
+        entry.sent += 1
+        if entry.sent == 8:
+            self.pending.popleft()
+        return data
+
+
+# STIMULUS
+
+class Stimulus:
+    def __init__(self, seed, junk=True):
+        self.rng = random.Random(seed)
+        self.model = TarifaRfModel()
+        self.alu = Alu(self.rng)
+        self.junk = junk
+        self.records = []
+        self.handshakes = []
+        self.offer = None
+        self.rst_n = 0
+        self.rotation = [0] * WARPS
+        self.t = 0
+
+    # CYCLES
+
+    def tick(self, beat=None):
+        """One cycle. beat: None (ALU decides), 'next' (force the ALU's next beat),
+        or an int sent as a stray beat."""
+        out = self.model.outputs()
+        pins = Pins(rst_n=self.rst_n)
+        handshake = False
+        if self.rst_n and self.offer is not None:
+            self._drive_packet(pins, self.offer)
+            handshake = out.iss_ready == 1
+        elif self.junk and self.rst_n:
+            self._drive_junk(pins)
+
+        if handshake:
+            self._accepted(self.offer)
+
+        if not self.rst_n:
+            data = None
+        elif beat == "next":
+            data = self.alu.next_beat(self.t, force=True)
+            assert data is not None, f"cycle {self.t}: no result beat to force"
+        elif isinstance(beat, int):
+            data = beat
+        else:
+            data = self.alu.next_beat(self.t)
+        if data is not None:
+            pins.wb_valid = 1
+            pins.wb_data = data
+        elif self.junk and self.rst_n:
+            pins.wb_data = self.rng.getrandbits(128)
+
+        self.model.step(pins)
+        fields = {name: getattr(pins, name) for name, _ in INPUT_FIELDS}
+        fields.update(expected_fields(out))
+        self.records.append(pack(fields))
+        if handshake:
+            self.handshakes.append((self.t, self.offer))
+            self.offer = None
+        self.t += 1
+        return out
+
+    def _drive_packet(self, pins, packet):
+        pins.iss_valid = 1
+        pins.iss_cfg = packet.cfg
+        pins.iss_warp = packet.warp
+        pins.iss_mask = packet.mask
+        rng = self.rng
+        junk = self.junk
+        if packet.cfg:
+            pins.iss_dst = packet.item
+            if junk:
+                pins.iss_src_a, pins.iss_src_b, pins.iss_src_c = (rng.randrange(32) for _ in range(3))
+                pins.iss_src_en = rng.randrange(8)
+                pins.iss_dst_en = rng.randrange(2)
+            return
+        enable = 0
+        regs = []
+        for i, reg in enumerate(packet.srcs):
+            if reg is None:
+                regs.append(rng.randrange(32) if junk else 0)
+            else:
+                regs.append(reg)
+                enable |= 1 << i
+        pins.iss_src_a, pins.iss_src_b, pins.iss_src_c = regs
+        pins.iss_src_en = enable
+        if packet.dst is None:
+            pins.iss_dst = rng.randrange(32) if junk else 0
+        else:
+            pins.iss_dst = packet.dst
+            pins.iss_dst_en = 1
+
+    def _drive_junk(self, pins):
+        rng = self.rng
+        pins.iss_cfg = rng.randrange(2)
+        pins.iss_warp = rng.randrange(16)
+        pins.iss_src_a, pins.iss_src_b, pins.iss_src_c = (rng.randrange(32) for _ in range(3))
+        pins.iss_src_en = rng.randrange(8)
+        pins.iss_dst = rng.randrange(32)
+        pins.iss_dst_en = rng.randrange(2)
+        pins.iss_mask = rng.getrandbits(32)
+
+    def _accepted(self, packet):
+        if packet.cfg:
+            if packet.item == CONFIG_ROTATION:
+                self.rotation[packet.warp] = packet.mask & 7
+            return
+        if packet.dst is None:
+            return
+        if packet.results is None:
+            packet.results = [self.rng.getrandbits(32) for _ in range(32)]
+        k = conflict_degree(packet.srcs)
+        self.alu.pending.append(Pending(packet, self.t, k, self.rotation[packet.warp]))
+
+    # SEQUENCES
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            self.tick()
+
+    def post(self, packet):
+        assert self.offer is None
+        self.offer = packet
+
+    def issue(self, packet, limit=2000):
+        """Offers a packet and waits for its handshake; returns that cycle."""
+        self.post(packet)
+        for _ in range(limit):
+            self.tick()
+            if self.offer is None:
+                return self.handshakes[-1][0]
+        raise RuntimeError(f"cycle {self.t}: packet not accepted")
+
+    def settle(self, limit=5000):
+        for _ in range(limit):
+            if self.offer is None and not self.alu.pending and not self.model.busy():
+                return
+            self.tick()
+        raise RuntimeError(f"cycle {self.t}: traffic did not drain")
+
+    def reset(self, low=8):
+        self.rst_n = 0
+        self.offer = None
+        self.alu.clear()
+        self.rotation = [0] * WARPS
+        self.idle(low)
+        self.rst_n = 1
+
+    def wait_ready(self, limit=2000):
+        """Ticks until the model's iss_ready is high in the current cycle."""
+        for _ in range(limit):
+            if self.model.outputs().iss_ready == 1:
+                return
+            self.tick()
+        raise RuntimeError(f"cycle {self.t}: iss_ready stays low")
+
+    # REGISTERS
+
+    def results(self, uniform=False):
+        if uniform:
+            return [self.rng.getrandbits(32)] * 32
+        return [self.rng.getrandbits(32) for _ in range(32)]
+
+    def write(self, warp, reg, mask=FULL_MASK, uniform=False, results=None):
+        packet = op(warp, dst=reg, mask=mask,
+                    results=results if results is not None else self.results(uniform))
+        return self.issue(packet)
+
+    def known(self, warp, reg):
+        return all(value is not None for value in self.model.sram[warp][reg])
+
+    def busy(self, warp, reg):
+        packets = [entry.packet for entry in self.alu.pending]
+        if self.offer is not None:
+            packets.append(self.offer)
+        return any(p.warp == warp and p.dst == reg for p in packets)
+
+    def uniform(self, warp, reg):
+        return (warp, reg) in self.model.flags
+
+    # OUTPUT
+
+    def save(self, path, name, seed, flags=0):
+        assert len(self.records) <= MAX_CYCLES, len(self.records)
+        digits = RECORD_BITS // 4
+        header = MAGIC | (len(self.records) << 32) | (flags << 64)
+        with open(path, "w") as out:
+            out.write(f"// Generated by python3 model/gen_vectors.py (run {name}, seed {seed}),"
+                      " do not edit\n")
+            out.write(f"{header:0{digits}x}\n")
+            for word in self.records:
+                out.write(f"{word:0{digits}x}\n")
+
+
+# SCENARIOS
+
+def pick_sources(stim, warp, banks, regs):
+    chosen = []
+    for bank in banks:
+        choices = [r for r in regs if r & 7 == bank and stim.known(warp, r)
+                   and not stim.busy(warp, r)]
+        if not choices:
+            return None
+        chosen.append(stim.rng.choice(choices))
+    return chosen
+
+
+def probe_flag(stim, warp, reg, results=None):
+    """Writes uniform results to a register, then rewrites it while a three-way
+    read looks up its flag. The read returns the old value in every thread only
+    when the flag was set, so this shows the flag at the pins."""
+    hold = stim.alu.hold
+    stim.alu.hold = False
+    stim.write(warp, reg, uniform=results is None, results=results)
+    stim.settle()
+    stim.alu.hold = True
+    stim.wait_ready()
+    stim.issue(op(warp, dst=reg))
+    stim.post(op(warp, reg, (reg + 8) % 32, (reg + 16) % 32))
+    stim.idle(7)
+    for _ in range(8):
+        stim.tick("next")
+    stim.settle()
+    stim.alu.hold = hold
+
+
+def run_workload(stim):
+    stim.junk = False
+    stim.reset(8)
+    for packet in (cfg_detect(1), cfg_rotation(1, 3), cfg_rotation(2, 5), cfg_rotation(3, 6)):
+        stim.issue(packet)
+    regs = list(range(16))
+    warps = range(4)
+
+    # one write of every register in use
+    for warp in warps:
+        for reg in regs:
+            stim.issue(op(warp, dst=reg, results=stim.results(stim.rng.random() < 0.25)))
+
+    # steady three-source traffic
+    rng = stim.rng
+    while stim.t < 3500:
+        warp = rng.choice(warps)
+        banks = rng.sample(range(8), 3)
+        srcs = pick_sources(stim, warp, banks, regs)
+        if srcs is None:
+            continue
+        packet = op(warp, *srcs, dst=rng.choice(regs), results=stim.results(rng.random() < 0.25))
+        stim.issue(packet)
+    stim.settle()
+    stim.idle(8)
+
+
+def run_conflict(stim):
+    rng = stim.rng
+    stim.reset(8)
+    stim.issue(cfg_detect(1))
+    stim.issue(cfg_rotation(5, 2))
+    uniform_regs = {3, 8, 21}
+    for reg in range(32):
+        stim.write(0, reg, uniform=reg in uniform_regs)
+    for reg in (1, 9, 17, 4, 12, 6, 14):
+        stim.write(5, reg, uniform=reg == 12)
+    stim.settle()
+
+    cases = [
+        (0, (1, 9, 2), 10),          # two-way
+        (0, (3, 11, 0), 20),         # two-way, uniform source
+        (0, (5, 13, 5), 25),         # two-way, one register named twice
+        (0, (4, 12, 20), 30),        # three-way
+        (0, (0, 8, 16), 2),          # three-way, uniform source
+        (0, (21, 29, 13), None),     # three-way, uniform source in position 0
+        (0, (7, 7, 7), 31),          # one register on every bus
+        (5, (1, 9, 17), 6),          # three-way, rotated warp
+        (5, (4, 12, None), 14),      # two-way with a uniform stream
+        (0, (6, None, 22), None),    # two-way with a disabled source
+    ]
+    free = [(2, 3, 4), (9, 10, 11), (16, 1, 26), (5, 14, 23)]
+    for warp, srcs, dst in cases:
+        stim.issue(op(warp, *srcs, dst=dst))
+        stim.issue(op(0, *rng.choice(free), dst=rng.choice([None, 15, 24])))
+    stim.settle()
+
+    # back-to-back conflicts of mixed degree
+    for _ in range(40):
+        warp = rng.choice((0, 5))
+        srcs = [rng.choice([None, rng.randrange(32)]) for _ in range(3)]
+        if rng.random() < 0.6:
+            bank = rng.randrange(8)
+            srcs = [bank + 8 * rng.randrange(4) if rng.random() < 0.8 else s for s in srcs]
+        dst = rng.choice([None, rng.randrange(32)])
+        stim.issue(op(warp, *srcs, dst=dst, mask=rng.choice([FULL_MASK, rng.getrandbits(32)]),
+                      results=stim.results(rng.random() < 0.3)))
+    stim.settle()
+    stim.idle(4)
+
+
+def read_all(stim, warp, regs, dst=None):
+    for i in range(0, len(regs), 3):
+        group = list(regs[i:i + 3]) + [None] * (3 - len(regs[i:i + 3]))
+        stim.issue(op(warp, *group, dst=dst))
+
+
+def run_uniform(stim):
+    rng = stim.rng
+    stim.reset(8)
+    stim.alu.lag = 1
+
+    # detection disabled after reset
+    for reg in (17, 25):
+        stim.write(2, reg)
+    stim.write(2, 1, uniform=True)
+    stim.write(2, 9, uniform=True)
+    stim.settle()
+    stim.issue(op(2, 1, 9, 1))
+    stim.settle()
+    probe_flag(stim, 2, 9)
+
+    # set, read
+    stim.issue(cfg_detect(1))
+    probe_flag(stim, 2, 9)
+    stim.issue(cfg_rotation(2, 5))
+    value = rng.getrandbits(32)
+    for reg in (1, 2, 10, 3):
+        stim.write(2, reg, results=[value] * 32 if reg != 3 else None)
+    stim.settle()
+    assert stim.uniform(2, 1) and stim.uniform(2, 2)
+    stim.issue(op(2, 1, 2, 3))
+    stim.issue(op(2, 2, 10, 1))
+    stim.issue(op(2, 1, 1, 1))
+    stim.settle()
+
+    # broken by a partial-mask write-back, with reads during it
+    for mask in (0x00FF00F0, 0x80000001, 0):
+        stim.write(2, 1, uniform=True)
+        stim.settle()
+        assert stim.uniform(2, 1)
+        stim.issue(op(2, dst=1, mask=mask))
+        for _ in range(3):
+            stim.issue(op(2, 1, 2, None))
+        stim.settle()
+        stim.issue(op(2, 1, None, 1))
+        stim.settle()
+
+    # slow partial write-back, one read before each row is written
+    stim.write(2, 1, uniform=True)
+    stim.settle()
+    stim.alu.hold = True
+    stim.issue(op(2, dst=1, mask=0x5A5A5A5A))
+    for b in range(8):
+        stim.tick("next")
+        if b % 2:
+            stim.wait_ready()
+            stim.issue(op(2, None, 1, None))
+        stim.idle(rng.randrange(3))
+    stim.alu.hold = False
+    stim.settle()
+    stim.issue(op(2, 1, 1, 3))
+    stim.settle()
+
+    # full mask, results not all equal
+    almost = [value] * 32
+    almost[rng.randrange(1, 32)] ^= 1 << rng.randrange(32)
+    stim.write(2, 4, results=almost)
+    stim.write(2, 5, mask=0xFFFFFFFE, uniform=True)
+    stim.write(2, 6, results=[value] * 31 + [value ^ 0x80000000])
+    stim.settle()
+    stim.issue(op(2, 4, 5, 6))
+    stim.settle()
+    for thread in (1, 6, 11, 20, 31):
+        almost = [value] * 32
+        almost[thread] ^= 1 << rng.randrange(32)
+        probe_flag(stim, 2, 9, almost)
+
+    # detection disabled while a uniform write-back is under way
+    stim.alu.hold = True
+    stim.issue(op(2, dst=7, results=[value ^ 0x55] * 32))
+    stim.issue(cfg_detect(0))
+    stim.issue(op(2, dst=15, results=[value ^ 0xAA] * 32))
+    stim.alu.hold = False
+    stim.settle()
+    assert stim.uniform(2, 7) and not stim.uniform(2, 15)
+    stim.issue(op(2, 7, 15, None))
+    stim.settle()
+    probe_flag(stim, 2, 9)
+
+    # uniform reads on every bus of a rotated warp, detection on again
+    stim.issue(cfg_detect(1))
+    stim.issue(cfg_rotation(3, 7))
+    for reg in (0, 8, 16, 1, 2):
+        stim.write(3, reg, uniform=reg != 2)
+    stim.settle()
+    for srcs in ((0, 1, 2), (0, 8, 16), (16, 16, 1), (2, 0, 2)):
+        stim.issue(op(3, *srcs, dst=rng.choice([None, 24])))
+    stim.settle()
+
+    # random uniform traffic
+    for _ in range(30):
+        warp = rng.choice((2, 3))
+        regs = [r for r in range(16) if stim.known(warp, r) and not stim.busy(warp, r)]
+        srcs = [rng.choice(regs + [None]) for _ in range(3)]
+        mask = FULL_MASK if rng.random() < 0.7 else rng.getrandbits(32)
+        stim.issue(op(warp, *srcs, dst=rng.randrange(16), mask=mask,
+                      results=stim.results(rng.random() < 0.6)))
+    stim.settle()
+    stim.idle(4)
+
+
+def run_mask(stim):
+    rng = stim.rng
+    stim.reset(8)
+    stim.alu.lag = 3
+    warps = (0, 6, 11, 15)
+    for warp in warps:
+        stim.issue(cfg_rotation(warp, rng.randrange(8)))
+    for warp in warps:
+        for reg in range(0, 32, 3):
+            stim.write(warp, reg)
+    masks = [0, 1, 0x80000000, 0x0000FFFF, 0xFFFF0000, 0x00FF00FF, 0x0F0F0F0F,
+             0x11111111, 0xFFFFFFFE, 0x7FFFFFFF]
+    for i in range(90):
+        warp = rng.choice(warps)
+        if i % 15 == 14:
+            stim.issue(cfg_rotation(warp, rng.randrange(8)))
+        known = [r for r in range(0, 32, 3) if stim.known(warp, r)]
+        srcs = [rng.choice(known) if rng.random() < 0.8 else None for _ in range(3)]
+        mask = masks[i] if i < len(masks) else rng.getrandbits(32)
+        stim.issue(op(warp, *srcs, dst=rng.choice(known), mask=mask))
+        if rng.random() < 0.2:
+            stim.settle()
+    stim.settle()
+    for warp in warps:
+        read_all(stim, warp, [r for r in range(0, 32, 3)])
+    stim.settle()
+    stim.idle(4)
+
+
+def run_config(stim):
+    rng = stim.rng
+    stim.reset(8)
+    stim.alu.lag = 2
+    for reg in range(8):
+        stim.write(4, reg)
+    stim.settle()
+
+    # at the first handshake after an instruction
+    for q in (1, 6, 3):
+        stim.issue(op(4, 0, 1, 2, dst=8 + q))
+        stim.issue(cfg_rotation(4, q))
+        stim.issue(op(4, 3, 4, 5, dst=16 + q))
+    stim.settle()
+    read_all(stim, 4, [9, 14, 11, 17, 22, 19])
+
+    # after a three-way conflict, and detection toggled between results
+    stim.issue(op(4, 0, 8, 16, dst=24, results=stim.results(True)))
+    stim.issue(cfg_detect(1))
+    stim.issue(op(4, dst=25, results=stim.results(True)))
+    stim.issue(cfg_detect(0))
+    stim.issue(op(4, dst=26, results=stim.results(True)))
+    stim.issue(cfg_detect(1))
+    stim.settle()
+    stim.issue(op(4, 24, 25, 26))
+
+    # while the write-back is under way
+    stim.settle()
+    stim.alu.hold = True
+    stim.issue(cfg_rotation(4, 2))
+    stim.issue(op(4, 1, 2, 3, dst=27))
+    stim.issue(op(4, dst=28, mask=0xF0F0F0F0, results=stim.results(True)))
+    for b in range(8):
+        stim.tick("next")
+        if b == 3:
+            stim.issue(cfg_rotation(4, 5))
+            stim.issue(cfg_detect(0))
+    stim.issue(cfg_rotation(4, 7))
+    stim.issue(cfg_detect(1))
+    stim.alu.hold = False
+    stim.settle()
+    read_all(stim, 4, [27, 28, 25, 24])
+
+    # back to back, and items without a setting
+    for _ in range(6):
+        stim.issue(cfg_item(rng.randrange(16), rng.randrange(2, 32), rng.getrandbits(32)))
+    for enable in (0, 1):
+        stim.issue(cfg_detect(enable))
+        for item in range(2, 32):
+            stim.issue(cfg_item(4, item, FULL_MASK if enable == 0 else 0xFFFFFFF8))
+        probe_flag(stim, 4, 0)
+    stim.issue(cfg_rotation(9, 4))
+    stim.issue(cfg_rotation(4, 0))
+    stim.issue(cfg_item(4, 0, 0xFFFFFFF8 | 1))
+    stim.issue(cfg_item(0, 1, 0xFFFFFFFE))
+    for reg in range(4):
+        stim.write(9, reg, uniform=reg == 0)
+    stim.settle()
+    read_all(stim, 9, [0, 1, 2, 3])
+    read_all(stim, 4, [0, 1, 2, 3, 24, 25])
+    stim.settle()
+    stim.idle(4)
+
+
+def run_hazard(stim):
+    rng = stim.rng
+    stim.reset(8)
+    stim.issue(cfg_detect(1))
+    stim.issue(cfg_rotation(1, 3))
+    for reg in list(range(16)) + [21, 29]:
+        stim.write(1, reg, uniform=reg in (4, 5))
+    stim.settle()
+    stim.alu.hold = True
+
+    # read accepted in the cycle after the last result beat
+    for reg, uniform, mask in ((2, False, FULL_MASK), (6, True, FULL_MASK),
+                               (3, False, 0x33CC33CC), (4, True, FULL_MASK)):
+        stim.issue(op(1, dst=reg, mask=mask, results=stim.results(uniform)))
+        for _ in range(7):
+            stim.tick("next")
+        while not (stim.model.n % 2 == 1 and stim.model.n + 1 >= stim.model.next_issue):
+            stim.tick()
+        stim.tick("next")
+        w = stim.t - 1
+        a = stim.issue(op(1, reg, reg + 8, None))
+        assert a == w + 1, (a, w)
+        stim.settle()
+
+    # read during a write-back, at every offset of the read against the beats
+    for offset in range(0, 24, 2):
+        reg = rng.choice((2, 3, 6, 10))
+        stim.wait_ready()
+        stim.issue(op(1, dst=reg, mask=rng.choice([FULL_MASK, rng.getrandbits(32)])))
+        start = stim.t + offset // 2
+        stim.post(op(1, None, reg, None))
+        spacing = rng.choice((1, 2))
+        for b in range(8):
+            while stim.t < start + spacing * b:
+                stim.tick()
+            stim.tick("next")
+        stim.settle()
+
+    # a uniform register rewritten while reads look up its flag
+    for delay in range(0, 12):
+        stim.alu.hold = False
+        stim.write(1, 5, uniform=True)
+        stim.settle()
+        stim.alu.hold = True
+        stim.wait_ready()
+        stim.issue(op(1, dst=5, mask=rng.choice([FULL_MASK, 0x0000FFFF])))
+        stim.post(op(1, 5, None, 5))
+        stim.idle(delay)
+        for _ in range(8):
+            stim.tick("next")
+        stim.settle()
+
+    # the same with three-way reads, whose later rows can see the new data,
+    # once with detection on and once with the flag never set
+    for detect in (1, 0):
+        stim.issue(cfg_detect(detect))
+        for delay in range(4, 15):
+            position = delay % 3
+            srcs = [5 if i == position else 5 + 8 * (i + 1) for i in range(3)]
+            stim.alu.hold = False
+            stim.write(1, 5, uniform=True)
+            stim.settle()
+            stim.alu.hold = True
+            stim.wait_ready()
+            stim.issue(op(1, dst=5, mask=rng.choice([FULL_MASK, 0xFFFF0000])))
+            stim.post(op(1, *srcs))
+            stim.idle(delay)
+            for _ in range(8):
+                stim.tick("next")
+            stim.settle()
+    stim.issue(cfg_detect(1))
+
+    # write-back to a register beside one being read in the same bank
+    stim.alu.hold = False
+    stim.alu.lag = 0
+    for _ in range(6):
+        stim.issue(op(1, 1, 4, 7, dst=9))
+        stim.issue(op(1, 9, 12, 15, dst=1))
+
+    # no enabled source, with and without a destination
+    stim.issue(op(1, dst=11))
+    stim.issue(op(1))
+    stim.issue(op(1, dst=12, mask=0))
+    stim.settle()
+    read_all(stim, 1, list(range(16)))
+    stim.settle()
+    stim.idle(4)
+
+
+def run_queue(stim):
+    rng = stim.rng
+    stim.reset(8)
+    for reg in range(8):
+        stim.write(7, reg)
+    stim.settle()
+
+    for fill in range(2):
+        stim.alu.hold = True
+        for i in range(8):
+            stim.issue(op(7, rng.randrange(8), None, rng.randrange(8), dst=8 + i))
+        # a ninth packet waits for a free entry, with a destination and no source
+        stim.post(op(7, dst=16 + fill) if fill == 0 else cfg_rotation(7, 3))
+        stim.idle(30)
+        assert stim.offer is not None
+        for _ in range(15):
+            stim.tick("next")
+            stim.idle(rng.randrange(3))
+        stim.tick("next")
+        stim.idle(3)
+        assert stim.offer is None
+        stim.alu.hold = False
+        stim.alu.rate = 0.5
+        stim.settle()
+        stim.alu.rate = 1.0
+
+    # queue kept near its limit by slow results
+    stim.alu.lag = None
+    stim.alu.rate = 0.3
+    for i in range(40):
+        stim.issue(op(7, *(rng.choice([None, rng.randrange(8)]) for _ in range(3)),
+                      dst=8 + rng.randrange(16), mask=rng.getrandbits(32)))
+    stim.alu.rate = 1.0
+    stim.settle()
+    read_all(stim, 7, list(range(8, 24)))
+    stim.settle()
+    stim.idle(4)
+
+
+def run_error(stim):
+    rng = stim.rng
+    stim.reset(8)
+
+    # beats in the first cycles after reset are ignored
+    for _ in range(5):
+        stim.tick(rng.getrandbits(128))
+    stim.idle(2)
+    stim.write(3, 1)
+    stim.write(3, 2)
+    stim.settle()
+
+    # a beat in the handshake cycle belongs to the new instruction
+    stim.alu.lag = None
+    stim.issue(op(3, 1, 2, None, dst=3))
+    stim.settle()
+    stim.alu.lag = 2
+
+    # a ninth beat has no destination
+    stim.issue(op(3, 1, None, None, dst=4))
+    stim.settle()
+    stim.idle(3)
+    stim.tick(rng.getrandbits(128))
+    stim.idle(4)
+    stim.issue(op(3, 3, 4, 1, dst=5))
+    stim.settle()
+    stim.tick(rng.getrandbits(128))
+    stim.idle(6)
+
+    # reset clears the error, beats up to cycle 4 ignored, cycle 5 counted
+    stim.reset(6)
+    for _ in range(5):
+        stim.tick(rng.getrandbits(128))
+    stim.tick(rng.getrandbits(128))
+    stim.idle(12)
+    stim.issue(op(3, 1, 3, 5))
+    stim.settle()
+
+    # beat in cycle 6, the first handshake
+    stim.reset(5)
+    stim.alu.lag = None
+    stim.issue(op(3, 5, 3, 1, dst=6))
+    stim.settle()
+    stim.alu.lag = 2
+    stim.issue(op(3, 6, None, None))
+    for _ in range(3):
+        stim.idle(rng.randrange(1, 4))
+        stim.tick(rng.getrandbits(128))
+    stim.settle()
+    stim.idle(6)
+
+
+def run_reset(stim):
+    rng = stim.rng
+    stim.reset(4)
+    stim.issue(cfg_detect(1))
+    stim.issue(cfg_rotation(8, 5))
+    for reg in range(12):
+        stim.write(8, reg, uniform=reg in (0, 1))
+    stim.settle()
+
+    # reset in mid-traffic, results under way
+    stim.alu.lag = 1
+    for _ in range(3):
+        stim.issue(op(8, 2, 3, 4, dst=5))
+        stim.issue(op(8, 0, 6, 7, dst=9, mask=0x0FF0F00F))
+    stim.idle(rng.randrange(4, 12))
+    stim.reset(6)
+    read_all(stim, 8, list(range(12)))
+    stim.settle()
+    probe_flag(stim, 8, 3)
+
+    # an access in the first cycle after reset, and in the first ready cycle
+    stim.reset(4)
+    stim.post(op(8, 0, 1, 2, dst=10))
+    stim.tick(rng.getrandbits(128))
+    while stim.offer is not None:
+        stim.tick()
+    stim.settle()
+    stim.reset(5)
+    stim.idle(6)
+    stim.alu.lag = None
+    stim.post(op(8, 10, 11, None, dst=11))
+    stim.tick()
+    stim.settle()
+    stim.alu.lag = 1
+    read_all(stim, 8, [10, 11, 0, 1])
+    stim.settle()
+
+    # minimum resets at random points of random traffic
+    for _ in range(6):
+        stop = stim.t + rng.randrange(20, 120)
+        while stim.t < stop:
+            if stim.offer is None and rng.random() < 0.3:
+                srcs = [rng.choice([None, rng.randrange(16)]) for _ in range(3)]
+                stim.post(op(8, *srcs, dst=rng.choice([None, rng.randrange(16)]),
+                             mask=rng.choice([FULL_MASK, rng.getrandbits(32)])))
+            stim.tick()
+        stim.reset(4)
+        stim.idle(rng.randrange(0, 8))
+    read_all(stim, 8, list(range(16)))
+    stim.settle()
+    stim.idle(4)
+
+
+def run_random(stim, cycles, resets=False, stray=False):
+    rng = stim.rng
+    stim.reset(rng.randrange(4, 10))
+    stim.issue(cfg_detect(1))
+    warps = rng.sample(range(WARPS), 5)
+    for warp in warps:
+        for reg in rng.sample(range(REGISTERS), 10):
+            stim.write(warp, reg, uniform=rng.random() < 0.2)
+    while stim.t < cycles:
+        if rng.random() < 0.02:
+            stim.alu.lag = rng.choice([None, 0, 1, 2, 5])
+            stim.alu.rate = rng.choice([1.0, 1.0, 0.7, 0.3])
+            stim.alu.hold = rng.random() < 0.15
+        if resets and rng.random() < 0.003:
+            stim.reset(rng.randrange(4, 9))
+            stim.alu.hold = False
+        if stray and not stim.alu.pending and rng.random() < 0.01:
+            stim.tick(rng.getrandbits(128))
+            continue
+        if stim.offer is None and rng.random() < 0.5:
+            warp = rng.choice(warps)
+            roll = rng.random()
+            if roll < 0.06:
+                stim.post(cfg_rotation(warp, rng.randrange(8)))
+            elif roll < 0.09:
+                stim.post(cfg_detect(rng.randrange(2)))
+            elif roll < 0.1:
+                stim.post(cfg_item(warp, rng.randrange(2, 32), rng.getrandbits(32)))
+            else:
+                known = [r for r in range(REGISTERS) if stim.known(warp, r)] or [0]
+                if rng.random() < 0.6:
+                    bank = rng.randrange(8)
+                    near = [r for r in known if r & 7 == bank] or known
+                    srcs = [rng.choice(near) for _ in range(3)]
+                else:
+                    srcs = [rng.choice(known) for _ in range(3)]
+                srcs = [s if rng.random() < 0.85 else None for s in srcs]
+                if rng.random() < 0.03:
+                    srcs[rng.randrange(3)] = rng.randrange(REGISTERS)
+                dst = rng.randrange(REGISTERS) if rng.random() < 0.8 else None
+                mask = rng.choice([FULL_MASK, FULL_MASK, rng.getrandbits(32), 0])
+                stim.post(op(warp, *srcs, dst=dst, mask=mask,
+                             results=stim.results(rng.random() < 0.3)))
+        stim.tick()
+    stim.alu.hold = False
+    stim.alu.rate = 1.0
+    stim.settle()
+    stim.idle(4)
+
+
+RUNS = {
+    "workload": (1, run_workload, FLAG_FIGURES),
+    "conflict": (2, run_conflict, 0),
+    "uniform": (3, run_uniform, 0),
+    "mask": (4, run_mask, 0),
+    "config": (5, run_config, 0),
+    "hazard": (6, run_hazard, 0),
+    "queue": (7, run_queue, 0),
+    "error": (8, run_error, 0),
+    "reset": (9, run_reset, 0),
+    "random1": (11, lambda s: run_random(s, 2200), 0),
+    "random2": (12, lambda s: run_random(s, 2200, stray=True, resets=True), 0),
+    "random3": (13, lambda s: run_random(s, 2200, resets=True), 0),
+}
+
+
+def generate(name):
+    seed, scenario, flags = RUNS[name]
+    stim = Stimulus(seed)
+    scenario(stim)
+    return stim, seed, flags
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vector files.")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--out", type=Path, default=OUT_DIR)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    for name in args.runs:
+        stim, seed, flags = generate(name)
+        stim.save(args.out / f"{name}.hex", name, seed, flags)
+        instructions = sum(1 for _, p in stim.handshakes if not p.cfg)
+        print(f"{name}: {len(stim.records)} cycles, {instructions} instructions,"
+              f" {len(stim.handshakes) - instructions} configuration packets")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,374 @@
+from dataclasses import dataclass, field
+
+WARPS = 16
+REGISTERS = 32
+THREADS = 32
+ROWS = 4
+QUEUE_DEPTH = 8
+FULL_MASK = 0xFFFFFFFF
+WORD = 0xFFFFFFFF
+
+CONFIG_SPACING = 2
+INSTRUCTION_SPACING = {1: 8, 2: 18, 3: 26}
+
+CONFIG_ROTATION = 0
+CONFIG_DETECT = 1
+
+# Reset, in cycles counted from cycle 0 of a reset
+FIRST_WORKING_CYCLE = 5
+FIRST_READY_CYCLE = 6
+MIN_RESET_CYCLES = 4
+
+# Outputs are defined again from cycle s + 6 of a reset whose first low
+# sample ends cycle s. Until then the write pipeline may still run, so every
+# write after cycle s is taken as uncertain.
+RESET_WINDOW = 5
+
+
+# TIMING
+
+def beat_cycle(a, k, b):
+    return a + 8 + 2 * (k - 1) + k * b
+
+
+def lookup_cycle(a, p):
+    return a + 3 + 2 * p
+
+
+def row_read_cycle(a, p, k, r):
+    return a + 4 + 2 * p + 2 * k * r
+
+
+def row_write_cycle(v):
+    return v + 4 if (v + 4) % 2 else v + 5
+
+
+def flag_update_cycle(w):
+    return w + 3
+
+
+def wb_error_cycle(w):
+    return w + 2
+
+
+def lane_thread(b, j, q):
+    return 8 * (b // 2) + ((4 * (b % 2) + j + q) % 8)
+
+
+# PACKETS
+
+@dataclass
+class Pins:
+    rst_n: int = 1
+    iss_valid: int = 0
+    iss_cfg: int = 0
+    iss_warp: int = 0
+    iss_src_a: int = 0
+    iss_src_b: int = 0
+    iss_src_c: int = 0
+    iss_src_en: int = 0
+    iss_dst: int = 0
+    iss_dst_en: int = 0
+    iss_mask: int = 0
+    wb_valid: int = 0
+    wb_data: int = 0
+
+
+@dataclass
+class Outputs:
+    """Expected outputs of one cycle. None marks a value that is not defined."""
+    iss_ready: object = None
+    op_valid: object = None
+    op_beat: object = None
+    op_data: list = field(default_factory=lambda: [[None] * 4 for _ in range(3)])
+    wb_error: object = None
+    uniform: tuple = (False, False, False)  # bus carries a uniform stream
+
+
+def sources(pins):
+    """Enabled source registers in bus order A, B, C (None where disabled)."""
+    regs = (pins.iss_src_a, pins.iss_src_b, pins.iss_src_c)
+    return [regs[i] if (pins.iss_src_en >> i) & 1 else None for i in range(3)]
+
+
+def bank_streams(regs):
+    """Read streams as {register: position}, and the conflict degree."""
+    position = {}
+    count = [0] * 8
+    for reg in regs:
+        if reg is None or reg in position:
+            continue
+        position[reg] = count[reg & 7]
+        count[reg & 7] += 1
+    return position, max(max(count), 1)
+
+
+def conflict_degree(regs):
+    return bank_streams(regs)[1]
+
+
+def beat_lanes(data):
+    return [(data >> (32 * j)) & WORD for j in range(4)]
+
+
+@dataclass
+class Stream:
+    warp: int
+    reg: int
+    position: int
+    uniform: bool = False
+    rows: list = field(default_factory=lambda: [None] * ROWS)
+
+
+@dataclass
+class Instruction:
+    accepted: int
+    warp: int
+    k: int
+    rotation: int
+    buses: list            # Stream or None for each bus
+
+
+@dataclass
+class Entry:
+    accepted: int
+    warp: int
+    dst: int
+    mask: int
+    rotation: int
+    detect: int
+    beats: list = field(default_factory=list)
+
+
+# MODEL
+
+# POWER_UP: no reset seen yet; WINDOW: the cycles after the first low sample;
+# HELD: rst_n still low after the window
+POWER_UP, RUNNING, WINDOW, HELD = range(4)
+
+
+class TarifaRfModel:
+    """Call outputs() for the current cycle, then step() with its pins."""
+
+    def __init__(self):
+        self.sram = [[[None] * THREADS for _ in range(REGISTERS)] for _ in range(WARPS)]
+        self.t = 0
+        self.state = POWER_UP
+        self.release = None
+        self.low_since = None
+        self.low_count = 0
+        self._clear()
+
+    def _clear(self):
+        self.flags = set()
+        self.rotation = [0] * WARPS
+        self.detect = 0
+        self.queue = []
+        self.next_issue = 0
+        self.error_from = None
+        self.beats = {}
+        self.lookups = {}
+        self.reads = {}
+        self.writes = {}
+        self.flag_ops = {}
+
+    # CYCLE NUMBERS
+
+    @property
+    def n(self):
+        """Current cycle counted from cycle 0 of the last reset."""
+        return None if self.release is None else self.t - self.release
+
+    def functional(self):
+        return self.state == RUNNING
+
+    def busy(self):
+        return bool(self.queue or self.beats or self.writes or self.flag_ops)
+
+    # OUTPUTS
+
+    def ready(self):
+        if not self.functional():
+            return 0
+        n = self.n
+        if n < FIRST_READY_CYCLE or n % 2:
+            return 0
+        if n < self.next_issue or len(self.queue) >= QUEUE_DEPTH:
+            return 0
+        return 1
+
+    def outputs(self):
+        out = Outputs()
+        if self.state in (POWER_UP, WINDOW):
+            return out
+        if self.state == HELD:
+            out.iss_ready = out.op_valid = out.wb_error = 0
+            return out
+        n = self.n
+        out.iss_ready = self.ready()
+        out.wb_error = int(self.error_from is not None and n >= self.error_from)
+        due = self.beats.get(n)
+        out.op_valid = int(due is not None)
+        if due is None:
+            return out
+        instruction, b = due
+        out.op_beat = b
+        row = b // 2
+        uniform = []
+        for bus, stream in enumerate(instruction.buses):
+            if stream is None:
+                out.op_data[bus] = [0] * 4
+                uniform.append(False)
+                continue
+            uniform.append(stream.uniform)
+            if stream.uniform:
+                out.op_data[bus] = [stream.rows[0][0]] * 4
+            else:
+                values = stream.rows[row]
+                out.op_data[bus] = [values[lane_thread(b, j, instruction.rotation) % 8]
+                                    for j in range(4)]
+        out.uniform = tuple(uniform)
+        return out
+
+    # STEP
+
+    def step(self, pins):
+        low = not pins.rst_n
+        if low:
+            if self.low_count == 0 and self.state in (POWER_UP, RUNNING):
+                self.low_since = self.t
+                if self.state == POWER_UP:
+                    self.state = WINDOW
+            self.low_count += 1
+        elif self.low_count:
+            if self.low_count < MIN_RESET_CYCLES:
+                raise ValueError(f"cycle {self.t}: rst_n low for {self.low_count} cycles only")
+            self.low_count = 0
+            self.release = self.t
+            if self.state == HELD:
+                self.state = RUNNING
+
+        if self.state == RUNNING:
+            self._cycle(pins)
+        elif self.state == WINDOW:
+            self._window_beat(pins)
+
+        if self.state == WINDOW and self.t >= self.low_since + RESET_WINDOW:
+            self._clear()
+            self.low_since = None
+            self.state = HELD if low else RUNNING
+        self.t += 1
+
+    def _cycle(self, pins):
+        n = self.n
+        certain = self.low_since is None
+        if self.ready() and pins.iss_valid:
+            self._accept(pins, n)
+        if pins.wb_valid and n >= FIRST_WORKING_CYCLE:
+            self._write_back(pins.wb_data, n, certain)
+        self._end_of_cycle(n)
+        if not certain:
+            for pending in self.writes.values():
+                for write in pending:
+                    self._write(*write, certain=False)
+            self.writes = {}
+            self.state = WINDOW
+            self.release = None
+
+    def _window_beat(self, pins):
+        if pins.wb_valid and self.queue:
+            self._write_back(pins.wb_data, None, certain=False)
+
+    # PACKETS
+
+    def _accept(self, pins, a):
+        warp = pins.iss_warp
+        if pins.iss_cfg:
+            if pins.iss_dst == CONFIG_ROTATION:
+                self.rotation[warp] = pins.iss_mask & 7
+            elif pins.iss_dst == CONFIG_DETECT:
+                self.detect = pins.iss_mask & 1
+            self.next_issue = a + CONFIG_SPACING
+            return
+
+        regs = sources(pins)
+        position, k = bank_streams(regs)
+        streams = {reg: Stream(warp, reg, p) for reg, p in position.items()}
+        buses = [None if reg is None else streams[reg] for reg in regs]
+        instruction = Instruction(a, warp, k, self.rotation[warp], buses)
+        for stream in streams.values():
+            p = stream.position
+            self.lookups.setdefault(lookup_cycle(a, p), []).append(stream)
+            for r in range(ROWS):
+                self.reads.setdefault(row_read_cycle(a, p, k, r), []).append((stream, r))
+        for b in range(8):
+            self.beats[beat_cycle(a, k, b)] = (instruction, b)
+        if pins.iss_dst_en:
+            self.queue.append(Entry(a, warp, pins.iss_dst, pins.iss_mask,
+                                    self.rotation[warp], self.detect))
+        self.next_issue = a + INSTRUCTION_SPACING[k]
+
+    # WRITE-BACK
+
+    def _write_back(self, data, w, certain):
+        if not self.queue:
+            if certain:
+                self.error_from = wb_error_cycle(w) if self.error_from is None else self.error_from
+            return
+        entry = self.queue[0]
+        b = len(entry.beats)
+        entry.beats.append(beat_lanes(data))
+        if b == 0 and certain:
+            self.flag_ops.setdefault(flag_update_cycle(w), []).append((entry.warp, entry.dst, False))
+        if b % 2:
+            row = b // 2
+            values = [None] * 8
+            for beat in (b - 1, b):
+                for j, value in enumerate(entry.beats[beat]):
+                    values[lane_thread(beat, j, entry.rotation) % 8] = value
+            write = (entry.warp, entry.dst, row, values, (entry.mask >> (8 * row)) & 0xFF)
+            if certain:
+                self.writes.setdefault(row_write_cycle(w), []).append(write)
+            else:
+                self._write(*write, certain=False)
+        if b == 7:
+            self.queue.pop(0)
+            if certain and self._uniform_result(entry):
+                self.flag_ops.setdefault(flag_update_cycle(w), []).append((entry.warp, entry.dst, True))
+
+    @staticmethod
+    def _uniform_result(entry):
+        if entry.mask != FULL_MASK or not entry.detect:
+            return False
+        first = entry.beats[0][0]
+        return all(value == first for beat in entry.beats for value in beat)
+
+    def _write(self, warp, reg, row, values, mask, certain=True):
+        word = self.sram[warp][reg]
+        for i in range(8):
+            if not (mask >> i) & 1:
+                continue
+            thread = 8 * row + i
+            if certain:
+                word[thread] = values[i]
+            elif word[thread] != values[i]:
+                word[thread] = None
+
+    # END OF CYCLE
+
+    def _end_of_cycle(self, n):
+        for stream in self.lookups.pop(n, []):
+            stream.uniform = (stream.warp, stream.reg) in self.flags
+        for stream, r in self.reads.pop(n, []):
+            if stream.uniform and r > 0:
+                continue
+            word = self.sram[stream.warp][stream.reg]
+            stream.rows[r] = word[8 * r:8 * r + 8]
+        for write in self.writes.pop(n, []):
+            self._write(*write)
+        for warp, reg, uniform in self.flag_ops.pop(n, []):
+            if uniform:
+                self.flags.add((warp, reg))
+            else:
+                self.flags.discard((warp, reg))
+        self.beats.pop(n, None)

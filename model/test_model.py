@@ -1,0 +1,265 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from tarifa_rf_model import FULL_MASK, Pins, TarifaRfModel, conflict_degree  # noqa: E402
+
+
+def lane_thread(b, j, q):
+    return 8 * (b // 2) + ((4 * (b % 2) + j + q) % 8)
+
+
+class Driver:
+    """Runs the model cycle by cycle and keeps the outputs it gave."""
+
+    def __init__(self, reset_cycles=6):
+        self.model = TarifaRfModel()
+        self.outputs = []
+        for _ in range(reset_cycles):
+            self.tick(rst_n=0)
+        self.release = self.model.t
+
+    def tick(self, **pins):
+        out = self.model.outputs()
+        self.model.step(Pins(**pins))
+        self.outputs.append(out)
+        return out
+
+    @property
+    def n(self):
+        return self.model.t - self.release
+
+    def out(self, n):
+        return self.outputs[self.release + n]
+
+    def until(self, n):
+        while self.n < n:
+            self.tick()
+
+    def issue(self, limit=200, **pins):
+        """Offers a packet until it is taken; returns the handshake cycle."""
+        for _ in range(limit):
+            n = self.n
+            if self.tick(iss_valid=1, **pins).iss_ready:
+                return n
+        raise AssertionError("packet not taken")
+
+    def beat(self, results, b, rotation=0, **pins):
+        data = sum(results[lane_thread(b, j, rotation)] << (32 * j) for j in range(4))
+        return self.tick(wb_valid=1, wb_data=data, **pins)
+
+    def config(self, item, value, warp=0):
+        return self.issue(iss_cfg=1, iss_dst=item, iss_mask=value, iss_warp=warp)
+
+    def write(self, warp, reg, results, rotation=0, mask=FULL_MASK, lead=0, gap=0):
+        """An instruction without sources and its eight result beats."""
+        a = self.issue(iss_warp=warp, iss_dst=reg, iss_dst_en=1, iss_mask=mask)
+        for _ in range(lead):
+            self.tick()
+        beats = []
+        for b in range(8):
+            data = sum(results[lane_thread(b, j, rotation)] << (32 * j) for j in range(4))
+            beats.append(self.n)
+            self.tick(wb_valid=1, wb_data=data)
+            for _ in range(gap):
+                self.tick()
+        return a, beats
+
+    def beats_of(self, a, count=8):
+        found = []
+        n = a + 8
+        while len(found) < count:
+            while self.n <= n:
+                self.tick()
+            if self.out(n).op_valid:
+                found.append((n, self.out(n)))
+            n += 1
+        return found
+
+
+def thread_values(base):
+    return [(base + 17 * t) & 0xFFFFFFFF for t in range(32)]
+
+
+def test_lane_thread_examples():
+    assert [lane_thread(3, j, 5) for j in range(4)] == [9, 10, 11, 12]
+    assert [lane_thread(6, j, 7) for j in range(4)] == [31, 24, 25, 26]
+
+
+def test_reset_and_ready_cycles():
+    d = Driver()
+    d.until(16)
+    ready = [d.out(n).iss_ready for n in range(16)]
+    assert ready == [0] * 6 + [1, 0] * 5
+    assert all(d.outputs[t].iss_ready is None for t in range(6))
+
+
+def test_conflict_degree():
+    assert conflict_degree([None, None, None]) == 1
+    assert conflict_degree([1, 2, 3]) == 1
+    assert conflict_degree([1, 9, 2]) == 2
+    assert conflict_degree([5, 5, 13]) == 2
+    assert conflict_degree([7, 7, 7]) == 1
+    assert conflict_degree([4, 12, 20]) == 3
+
+
+@pytest.mark.parametrize("srcs,spacing", [((1, 2, 3), 8), ((1, 9, 2), 18), ((0, 8, 16), 26)])
+def test_issue_spacing(srcs, spacing):
+    d = Driver()
+    a = d.issue(iss_src_a=srcs[0], iss_src_b=srcs[1], iss_src_c=srcs[2], iss_src_en=7)
+    assert d.issue() == a + spacing
+    c = d.config(2, 0)
+    assert d.issue() == c + 2
+
+
+def test_beat_times_lanes_and_rotation():
+    d = Driver()
+    d.config(0, 5, warp=3)
+    values = thread_values(0x1000)
+    d.write(3, 9, values, rotation=5)
+    d.write(3, 1, thread_values(0x2000), rotation=5)
+    d.config(0, 2, warp=3)
+    d.until(80)
+    a = d.issue(iss_warp=3, iss_src_a=9, iss_src_b=1, iss_src_c=4, iss_src_en=0b011)
+    beats = d.beats_of(a)
+    assert [n - a for n, _ in beats] == [8 + 2 + 2 * b for b in range(8)]
+    for b, (_, out) in enumerate(beats):
+        assert out.op_beat == b
+        assert out.op_data[0] == [values[lane_thread(b, j, 2)] for j in range(4)]
+        assert out.op_data[2] == [0] * 4
+
+
+def test_uniform_broadcast_needs_detection():
+    d = Driver()
+    d.config(0, 2, warp=1)
+    d.write(1, 4, [0xABC] * 32, rotation=2)
+    d.until(40)
+    a = d.issue(iss_warp=1, iss_src_a=4, iss_src_en=1)
+    assert not any(out.uniform[0] for _, out in d.beats_of(a))
+    d.config(1, 1)
+    d.write(1, 4, [0xDEF] * 32, rotation=2)
+    _, last = d.write(1, 5, thread_values(7), rotation=2)
+    a = d.issue(iss_warp=1, iss_src_a=4, iss_src_b=5, iss_src_en=3)
+    for _, out in d.beats_of(a):
+        assert out.uniform == (True, False, False)
+        assert out.op_data[0] == [0xDEF] * 4
+
+
+def test_read_just_after_write_back():
+    d = Driver()
+    d.config(1, 1)
+    d.write(0, 6, thread_values(1))
+    d.until(40)
+    a, beats = d.write(0, 6, [0x55] * 32, lead=1)
+    w = beats[-1]
+    assert (w + 1) % 2 == 0
+    r = d.issue(iss_src_a=6, iss_src_en=1)
+    assert r == w + 1
+    for _, out in d.beats_of(r):
+        assert out.uniform[0]
+        assert out.op_data[0] == [0x55] * 4
+
+
+def test_flag_still_set_when_looked_up_with_beat_zero():
+    d = Driver()
+    d.config(1, 1)
+    d.write(0, 2, [0x77] * 32)
+    d.until(40)
+    d.issue(iss_dst=2, iss_dst_en=1, iss_mask=FULL_MASK)
+    while not d.model.ready():
+        d.tick()
+    # the flag is cleared at the end of r + 3, after the lookup in r + 3
+    new = thread_values(3)
+    r = d.n
+    d.beat(new, 0, iss_valid=1, iss_src_a=2, iss_src_en=1)
+    for b in range(1, 8):
+        d.beat(new, b)
+    for _, out in d.beats_of(r):
+        assert out.uniform[0] and out.op_data[0] == [0x77] * 4
+
+
+def test_row_reads_against_row_writes():
+    d = Driver()
+    old, new = thread_values(11), thread_values(99)
+    d.write(0, 5, old)
+    d.issue(iss_dst=5, iss_dst_en=1, iss_mask=FULL_MASK)
+    while not (d.n % 2 == 0 and d.n + 2 >= d.model.next_issue):
+        d.tick()
+    r = d.n + 2
+    # rows 0 and 1 are written one cycle before their reads, rows 2 and 3 one cycle after
+    for b, n in enumerate((r - 2, r - 1, r, r + 1, r + 2, r + 4, r + 5, r + 6)):
+        d.until(n)
+        if n == r:
+            assert d.model.ready()
+            d.beat(new, b, iss_valid=1, iss_src_a=5, iss_src_en=1)
+        else:
+            d.beat(new, b)
+    rows = [new, new, old, old]
+    for b, (_, out) in enumerate(d.beats_of(r)):
+        values = rows[b // 2]
+        assert out.op_data[0] == [values[lane_thread(b, j, 0)] for j in range(4)]
+
+
+def test_partial_mask_keeps_other_threads():
+    d = Driver()
+    old, new = thread_values(100), thread_values(900)
+    d.write(0, 3, old)
+    d.write(0, 3, new, mask=0x0000FF0F)
+    d.until(60)
+    assert d.model.sram[0][3] == [new[t] if (0x0000FF0F >> t) & 1 else old[t] for t in range(32)]
+
+
+def test_write_back_error_timing():
+    d = Driver()
+    for _ in range(5):
+        d.tick(wb_valid=1, wb_data=1)
+    d.until(10)
+    w = d.n
+    d.tick(wb_valid=1)
+    d.until(20)
+    assert [d.out(n).wb_error for n in range(w + 4)] == [0] * (w + 2) + [1, 1]
+
+
+def test_beat_in_handshake_cycle_is_tagged():
+    d = Driver()
+    d.until(6)
+    out = d.tick(iss_valid=1, iss_dst=4, iss_dst_en=1, iss_mask=FULL_MASK, wb_valid=1, wb_data=3)
+    assert out.iss_ready == 1
+    for _ in range(7):
+        d.tick(wb_valid=1, wb_data=3)
+    d.until(40)
+    assert d.model.sram[0][4][0] == 3 and d.out(39).wb_error == 0
+
+
+def test_queue_limit_and_free_entry():
+    d = Driver()
+    for i in range(8):
+        d.issue(iss_dst=i, iss_dst_en=1)
+    d.until(d.n + 40)
+    assert all(not d.out(n).iss_ready for n in range(d.n - 30, d.n))
+    for _ in range(7):
+        d.tick(wb_valid=1)
+    d.tick()
+    w = d.n
+    d.tick(wb_valid=1)
+    assert d.issue(iss_dst=9, iss_dst_en=1) == w + 1 + (w % 2 == 0)
+
+
+def test_reset_keeps_contents_and_blurs_writes_under_way():
+    d = Driver()
+    old, kept = thread_values(5), thread_values(6)
+    d.write(0, 1, kept)
+    d.write(0, 2, old)
+    d.issue(iss_dst=2, iss_dst_en=1, iss_mask=FULL_MASK)
+    for _ in range(2):
+        d.tick(wb_valid=1, wb_data=0)
+    for _ in range(6):
+        d.tick(rst_n=0)
+    assert d.model.sram[0][1] == kept
+    assert d.model.sram[0][2] == [None] * 8 + old[8:]
+    assert all(d.outputs[t].op_valid is None for t in range(d.model.t - 5, d.model.t))
+    d.tick()
+    assert d.outputs[-1].op_valid == 0 and d.outputs[-1].iss_ready == 0

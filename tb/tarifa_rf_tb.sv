@@ -1,0 +1,332 @@
+`timescale 1ns/1ps
+
+module tarifa_rf_tb;
+
+  localparam int          MAX_CYCLES  = 8192;
+  localparam logic [31:0] MAGIC       = 32'h7A21F0E5;
+  localparam int          MAX_REPORTS = 8;
+  localparam int          LATENCY     = 8;
+
+  // one cycle of a run, inputs then expected outputs
+  typedef struct packed {
+    logic [6:0]   pad;
+    logic [2:0]   uniform;
+    logic         error_care;
+    logic         wb_error;
+    logic         ready_care;
+    logic         iss_ready;
+    logic         valid_care;
+    logic         op_valid;
+    logic         beat_care;
+    logic [2:0]   op_beat;
+    logic [11:0]  lane_care;
+    logic [127:0] op_c_data;
+    logic [127:0] op_b_data;
+    logic [127:0] op_a_data;
+    logic         rst_n;
+    logic         wb_valid;
+    logic         iss_valid;
+    logic         iss_cfg;
+    logic [3:0]   iss_warp;
+    logic         iss_dst_en;
+    logic [4:0]   iss_dst;
+    logic [2:0]   iss_src_en;
+    logic [4:0]   iss_src_c;
+    logic [4:0]   iss_src_b;
+    logic [4:0]   iss_src_a;
+    logic [31:0]  iss_mask;
+    logic [127:0] wb_data;
+  } record_t;
+
+  // DESIGN
+
+  logic         clk = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         scan_in = 1'b0;
+  logic         scan_out;
+  logic         iss_valid = 1'b0;
+  logic         iss_ready;
+  logic         iss_cfg = 1'b0;
+  logic [3:0]   iss_warp = '0;
+  logic [4:0]   iss_src_a = '0;
+  logic [4:0]   iss_src_b = '0;
+  logic [4:0]   iss_src_c = '0;
+  logic [2:0]   iss_src_en = '0;
+  logic [4:0]   iss_dst = '0;
+  logic         iss_dst_en = 1'b0;
+  logic [31:0]  iss_mask = '0;
+  logic         wb_valid = 1'b0;
+  logic [127:0] wb_data = '0;
+  logic         wb_error;
+  logic         op_valid;
+  logic [2:0]   op_beat;
+  logic [127:0] op_a_data;
+  logic [127:0] op_b_data;
+  logic [127:0] op_c_data;
+
+  tarifa_rf dut (
+    .clk        (clk),
+    .scan_clk   (scan_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .iss_valid  (iss_valid),
+    .iss_ready  (iss_ready),
+    .iss_cfg    (iss_cfg),
+    .iss_warp   (iss_warp),
+    .iss_src_a  (iss_src_a),
+    .iss_src_b  (iss_src_b),
+    .iss_src_c  (iss_src_c),
+    .iss_src_en (iss_src_en),
+    .iss_dst    (iss_dst),
+    .iss_dst_en (iss_dst_en),
+    .iss_mask   (iss_mask),
+    .wb_valid   (wb_valid),
+    .wb_data    (wb_data),
+    .wb_error   (wb_error),
+    .op_valid   (op_valid),
+    .op_beat    (op_beat),
+    .op_a_data  (op_a_data),
+    .op_b_data  (op_b_data),
+    .op_c_data  (op_c_data)
+  );
+
+  // CLOCKS
+
+  real     period_ns = 0.943;
+  realtime high_time;
+  realtime low_time;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    if ($value$plusargs("period_ns=%f", period_ns) && period_ns <= 0.0)
+      fail($sformatf("bad +period_ns=%f", period_ns));
+    // Split in whole picoseconds so that the two halves add up to the period.
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps   = (period_ps + 1) / 2;
+    high_time = high_ps / 1000.0;
+    low_time  = (period_ps - high_ps) / 1000.0;
+    forever begin
+      #(low_time)  clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  always #5 scan_clk = ~scan_clk;
+
+  // REPORTING
+
+  int    mismatches = 0;
+  int    since_reset = -1;   // reset cycle number of the last driven cycle
+  string test = "workload";
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s: %s", test, reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic mismatch(input int cycle, input string signal,
+                          input logic [127:0] expected, input logic [127:0] seen);
+    mismatches++;
+    if (mismatches <= MAX_REPORTS)
+      $display("MISMATCH cycle %0d (%s) %s expected %0h seen %0h", cycle,
+               since_reset < 0 ? "in reset" : $sformatf("cycle %0d after reset", since_reset + 1),
+               signal, expected, seen);
+    if (mismatches == MAX_REPORTS)
+      fail($sformatf("%0d mismatches by cycle %0d", mismatches, cycle));
+  endtask
+
+  // PORT ASSERTIONS
+
+  // rst_n at the last six rising edges; assertions wait until the reset has passed
+  logic [5:0] reset_history = '0;
+  logic       settled;
+  logic [2:0] next_beat = '0;
+
+  always @(posedge clk) reset_history <= {reset_history[4:0], rst_n};
+  assign settled = rst_n && &reset_history;
+
+  always @(posedge clk)
+    if (!settled)
+      next_beat <= '0;
+    else if (op_valid)
+      next_beat <= op_beat + 3'd1;
+
+  function automatic int degree(input logic [4:0] a, input logic [4:0] b,
+                                input logic [4:0] c, input logic [2:0] enable);
+    logic [4:0] regs [3];
+    int         count [8];
+    int         most;
+    bit         repeated;
+    regs = '{a, b, c};
+    foreach (count[i]) count[i] = 0;
+    for (int i = 0; i < 3; i++) begin
+      repeated = 1'b0;
+      for (int j = 0; j < i; j++)
+        if (enable[j] && regs[j] == regs[i]) repeated = 1'b1;
+      if (enable[i] && !repeated) count[regs[i][2:0]]++;
+    end
+    most = 1;
+    foreach (count[i]) if (count[i] > most) most = count[i];
+    return most;
+  endfunction
+
+  // A packet taken in the cycles after rst_n falls is lost in the reset.
+  logic conflict_free_handshake;
+  assign conflict_free_handshake = settled && iss_valid && iss_ready && !iss_cfg &&
+                                   degree(iss_src_a, iss_src_b, iss_src_c, iss_src_en) == 1;
+
+  beat_order: assert property (@(posedge clk) disable iff (!settled)
+                               op_valid |-> op_beat == next_beat)
+    else fail($sformatf("op_beat %0d where beat %0d was due", op_beat, next_beat));
+
+  first_beat: assert property (@(posedge clk) disable iff (!settled)
+                               $past(conflict_free_handshake, LATENCY) |-> op_valid && op_beat == 3'd0)
+    else fail("a conflict-free instruction's first beat is not 8 cycles after its handshake");
+
+  // RUN
+
+  logic [$bits(record_t)-1:0] vectors [0:MAX_CYCLES];
+  record_t record;
+  int      cycles;
+  bit      figures;
+
+  // measured on the ports
+  int handshake_at [$];
+  int instructions = 0;
+  int first_handshake = -1;
+  int last_handshake = -1;
+  int latency_min = 1 << 30;
+  int latency_max = -1;
+  int beats = 0;
+  int uniform_beats = 0;
+
+  task automatic check(input int cycle, input record_t wanted);
+    if (wanted.ready_care && iss_ready !== wanted.iss_ready)
+      mismatch(cycle, "iss_ready", 128'(wanted.iss_ready), 128'(iss_ready));
+    if (wanted.valid_care && op_valid !== wanted.op_valid)
+      mismatch(cycle, "op_valid", 128'(wanted.op_valid), 128'(op_valid));
+    if (wanted.error_care && wb_error !== wanted.wb_error)
+      mismatch(cycle, "wb_error", 128'(wanted.wb_error), 128'(wb_error));
+    if (wanted.beat_care && op_beat !== wanted.op_beat)
+      mismatch(cycle, "op_beat", 128'(wanted.op_beat), 128'(op_beat));
+    for (int j = 0; j < 4; j++) begin
+      if (wanted.lane_care[j] && op_a_data[32*j +: 32] !== wanted.op_a_data[32*j +: 32])
+        mismatch(cycle, $sformatf("op_a_data lane %0d", j),
+                 128'(wanted.op_a_data[32*j +: 32]), 128'(op_a_data[32*j +: 32]));
+      if (wanted.lane_care[4+j] && op_b_data[32*j +: 32] !== wanted.op_b_data[32*j +: 32])
+        mismatch(cycle, $sformatf("op_b_data lane %0d", j),
+                 128'(wanted.op_b_data[32*j +: 32]), 128'(op_b_data[32*j +: 32]));
+      if (wanted.lane_care[8+j] && op_c_data[32*j +: 32] !== wanted.op_c_data[32*j +: 32])
+        mismatch(cycle, $sformatf("op_c_data lane %0d", j),
+                 128'(wanted.op_c_data[32*j +: 32]), 128'(op_c_data[32*j +: 32]));
+    end
+  endtask
+
+  task automatic measure(input int cycle);
+    if (!settled) begin
+      handshake_at.delete();
+      return;
+    end
+    if (op_valid === 1'b1 && op_beat === 3'd0 && handshake_at.size() > 0) begin
+      int latency = cycle - handshake_at.pop_front();
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+    end
+    if (op_valid === 1'b1) begin
+      beats++;
+      if (record.uniform != 3'b000) uniform_beats++;
+    end
+    if (iss_valid && !iss_cfg && iss_ready === 1'b1) begin
+      handshake_at.push_back(cycle);
+      instructions++;
+      if (first_handshake < 0) first_handshake = cycle;
+      last_handshake = cycle;
+    end
+  endtask
+
+  task automatic drive(input record_t stimulus);
+    if (!stimulus.rst_n)
+      since_reset = -1;
+    else if (!rst_n)
+      since_reset = 0;
+    else
+      since_reset++;
+    rst_n      = stimulus.rst_n;
+    iss_valid  = stimulus.iss_valid;
+    iss_cfg    = stimulus.iss_cfg;
+    iss_warp   = stimulus.iss_warp;
+    iss_src_a  = stimulus.iss_src_a;
+    iss_src_b  = stimulus.iss_src_b;
+    iss_src_c  = stimulus.iss_src_c;
+    iss_src_en = stimulus.iss_src_en;
+    iss_dst    = stimulus.iss_dst;
+    iss_dst_en = stimulus.iss_dst_en;
+    iss_mask   = stimulus.iss_mask;
+    wb_valid   = stimulus.wb_valid;
+    wb_data    = stimulus.wb_data;
+  endtask
+
+  initial begin
+    string path;
+    logic [$bits(record_t)-1:0] header;
+
+    mismatches   = 0;
+    instructions = 0;
+    beats        = 0;
+    drive('0);
+    since_reset  = -1;
+    void'($value$plusargs("test=%s", test));
+    path = {"tb/vectors/", test, ".hex"};
+    foreach (vectors[i]) vectors[i] = '0;
+    $readmemh(path, vectors);
+    header = vectors[0];
+    if (header[31:0] !== MAGIC)
+      fail({"cannot read ", path});
+    cycles  = int'(header[63:32]);
+    figures = header[64];
+    if (cycles < 1 || cycles > MAX_CYCLES)
+      fail($sformatf("%s holds %0d cycles", path, cycles));
+    $display("run %s: %0d cycles from %s", test, cycles, path);
+
+    fork
+      begin
+        #((cycles + 64) * period_ns);
+        fail("watchdog: the run did not end");
+      end
+    join_none
+
+    // Inputs change at the falling edge, after the outputs of the cycle are checked.
+    for (int t = 0; t < cycles; t++) begin
+      @(negedge clk);
+      record = record_t'(vectors[t + 1]);
+      check(t, record);
+      drive(record);
+      measure(t);
+    end
+    @(negedge clk);
+
+    $display("%0d instructions, %0d operand beats, %0d of them with a uniform source",
+             instructions, beats, uniform_beats);
+    if (mismatches > 0)
+      fail($sformatf("%0d mismatches", mismatches));
+    if (figures) begin
+      if (instructions < 2 || latency_max < 0)
+        fail("too few instructions for the figures");
+      $display("FIGURE cycles_per_instruction %0.3f",
+               real'(last_handshake - first_handshake) / real'(instructions - 1));
+      $display("FIGURE operand_latency_cycles %0d", latency_max);
+      $display("FIGURE operand_latency_spread_cycles %0d", latency_max - latency_min);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
