@@ -1,0 +1,111 @@
+Tarifa-RF design review
+=======================
+
+The plan was read against the requirements by reviewers who had no part in
+it. They worked concrete cases through it and reported only faults that they
+could show. The table keeps each failing case, the fix that the plan took and
+the test or run that covers it. Runs named below are runs of the top-level
+testbench (``+test=NAME``) unless another check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Three sources in one bank. Their first rows are read in three read
+       slots two cycles apart, so the first beat is 2(*k* − 1) cycles late,
+       and a spacing of 8*k* cycles lets the next instruction's first beat
+       meet the last beat of the stretched stream. The delay also depended
+       on the bank's slot phase.
+     - serious
+     - First beat at 8 + 2(*k* − 1) in every phase, one beat every *k*
+       cycles, next handshake 8, 18 or 26 cycles later.
+     - run ``conflicts`` (two- and three-way, with a uniform source and with
+       one register named twice, each followed at once by a conflict-free
+       instruction) and the bench assertion that ``op_beat`` runs 0 to 7
+       within one instruction.
+   * - 2
+     - A configuration packet accepted while an instruction streams changes
+       the rotation of its later beats, and a later packet decides the
+       uniform flag of an earlier write-back.
+     - serious
+     - Settings are taken at the handshake and travel with each command,
+       queue entry and write-back beat. A bank holds no settings.
+     - run ``config`` (packets at the first handshake after an instruction
+       and during its write-back).
+   * - 3
+     - The first beat left at edge 7 or 8 depending on the read slot, so the
+       latency was not constant, and the count itself was not defined.
+     - serious
+     - Packets are accepted only in even cycles. Latency is counted from the
+       handshake cycle to the first ``op_valid`` cycle, 8 cycles.
+     - figures ``operand_latency_cycles`` and
+       ``operand_latency_spread_cycles`` of run ``workload``, and the bench
+       assertion on every conflict-free instruction of every run.
+   * - 4
+     - Four facing SRAM pairs in one row make a bank about 127 x 78 um and the
+       top near 3:1.
+     - serious
+     - The pairs stand two by two in a block of about 62 x 86 um against one
+       side of a near-square bank.
+     - the floorplan check in CI (utilization, outline, macro orientation,
+       channel widths) and the outline derived in the specification.
+   * - 5
+     - About 0.4 W in about 0.107 mm2 drops about 3% at the top on a 50 um
+       bump pitch, over its share.
+     - serious
+     - Shares of 0.8% in the bank and 2.2% at the top, bumps on a 40 um pitch
+       for each rail, wide M8 and M9 straps.
+     - sign-off ir at both levels with the bump pattern as feed points. Not
+       run yet.
+   * - 6
+     - With 7 entries in the destination queue and an eighth taken, a
+       registered ``iss_ready`` computed before the push is still high, and a
+       ninth instruction is accepted, so later write-backs go to the wrong
+       register.
+     - minor
+     - ``iss_ready`` is computed from the next count.
+     - run ``queue_full`` (write-back withheld until the queue fills, then
+       instructions with a destination and no sources).
+   * - 7
+     - A uniform register gets a write-back with one active thread. Its first
+       row reaches the SRAM before the flag changes at the last compare, so a
+       read in between broadcasts the new value of thread 0 to all 32
+       threads.
+     - serious
+     - Beat 0 clears the flag at least one cycle before the first row is
+       written. Beat 7 sets it again. Each stream looks up its flag in the
+       cycle that issues its first row address.
+     - run ``uniform`` (partial write-back to a uniform register with reads
+       accepted during it).
+   * - 8
+     - An instruction with no source gives *k* = 0 and a spacing of −1
+       cycles, so either its beats collide with the next instruction's, or it
+       gives none and an ALU paced by ``op_valid`` never returns its results.
+     - serious
+     - *k* is at least 1. Such an instruction delivers eight beats with all
+       buses at zero.
+     - runs ``queue_full`` and ``random``.
+   * - 9
+     - Results still in the ALU when the block is reset arrive after reset
+       and are tagged with a new instruction's destination.
+     - serious
+     - The ALU and the scheduler share ``rst_n`` and return nothing for
+       instructions accepted before a reset. Beats during reset are ignored.
+       The block cannot tell a stale beat from a new one, so this stays a
+       rule for the ALU.
+     - run ``reset`` (beats in the first cycles after reset are ignored,
+       later beats with nothing pending set ``wb_error``).
+   * - 10
+     - The top's vertical channels and side columns are at most 12 um wide,
+       and rows under 14 um beside a macro get no taps from the stock
+       insertion, so the wells under the top's logic would be untied.
+     - serious
+     - The top's floorplan script places a tap in every row segment of the
+       channels and columns.
+     - the floorplan check in CI, which fails on a row segment without a tap.

@@ -1,0 +1,40 @@
+include = "signoff/tarifa_rf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/tarifa_rf/1_synth.v"
+def = "build/tarifa_rf/6_final.def"
+gds = "build/tarifa_rf/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tarifa_rf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tarifa_rf.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "rf_bank"
+lef = "build/rf_bank/rf_bank.lef"
+gds = "build/rf_bank/6_final.gds"
+lib = { slow = "build/rf_bank/rf_bank.ss.lib", typical = "build/rf_bank/rf_bank.tt.lib", fast = "build/rf_bank/rf_bank.ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the top's own scan segment is stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by rf_sync in the west column"
+
+[power]
+macro_mw.fakeram7_256x32 = 2.5
