@@ -25,7 +25,7 @@ testbench (``+test=NAME``) unless another check is named.
      - serious
      - First beat at 8 + 2(*k* − 1) in every phase, one beat every *k*
        cycles, next handshake 8, 18 or 26 cycles later.
-     - run ``conflicts`` (two- and three-way, with a uniform source and with
+     - run ``conflict`` (two- and three-way, with a uniform source and with
        one register named twice, each followed at once by a conflict-free
        instruction) and the bench assertion that ``op_beat`` runs 0 to 7
        within one instruction.
@@ -70,7 +70,7 @@ testbench (``+test=NAME``) unless another check is named.
        register.
      - minor
      - ``iss_ready`` is computed from the next count.
-     - run ``queue_full`` (write-back withheld until the queue fills, then
+     - run ``queue`` (write-back withheld until the queue fills, then
        instructions with a destination and no sources).
    * - 7
      - A uniform register gets a write-back with one active thread. Its first
@@ -90,7 +90,7 @@ testbench (``+test=NAME``) unless another check is named.
      - serious
      - *k* is at least 1. Such an instruction delivers eight beats with all
        buses at zero.
-     - runs ``queue_full`` and ``random``.
+     - runs ``queue`` and ``random1`` to ``random3``.
    * - 9
      - Results still in the ALU when the block is reset arrive after reset
        and are tagged with a new instruction's destination.

@@ -106,18 +106,21 @@ the first at edge 32 and the first of the second at edge 35.
 Row buffer size
 ~~~~~~~~~~~~~~~
 
-An entry of stream *p* holding row *r* is filled at edge 6 + 2*p* + 2*kr* and
-is read into the port for the last time at edge 6 + 2*k* + 2*kr* + *p*. At
-*k* = 3 four entries are live at edge 12 (row 0 of each stream and row 1 of
-stream 0), and no edge has more, also across the boundary to the next
-instruction. A uniform stream keeps its single entry for all eight beats, but
-it then reads no further rows, so the count stays at four. At *k* = 2 the
-most is three, and at *k* = 1 two.
+Each live stream holds one entry and reuses it for its four rows. Row *r* of
+stream *p* lands at edge 6 + 2*p* + 2*kr*, and the second half of row *r* goes
+to the port at edge 6 + 2*k* + 2*kr* + *p*. For every stream position
+*p* < *k* the second time is at or before the landing of row *r* + 1, so the
+entry is free when the next row arrives. An entry is taken at the stream's
+first read and released after its last beat. At most three streams are live
+at any edge, including the overlap with the next instruction's first stream
+after the minimum spacing, so three entries are needed. A uniform stream keeps
+its entry for all eight beats but reads no further rows.
 
-``ROW_ENTRIES`` is therefore 4. The plan allowed 4 to 7. With the schedule
-fixed by the scoreboard, reading ahead gains no cycle: every read slot of a
-bank is already used at *k* = 3, and a read may not move ahead of the handshake
-that names it. Entries beyond four would hold nothing, so they are not built.
+The requirements accept 4 to 7 entries. ``ROW_ENTRIES`` is 4, the smallest
+accepted value, which leaves one entry spare. Reading ahead would gain
+nothing here: at *k* = 3 every read slot of a bank is already in use, and a
+read cannot move ahead of the handshake that names it, so entries beyond the
+schedule's need would stay empty.
 
 Write-back
 ~~~~~~~~~~
