@@ -25,3 +25,16 @@ reason = "the scan chain is stitched after global placement"
 
 [power]
 macro_mw.fakeram7_256x32 = 2.5
+
+# Every input leaves a top register in the middle channel and every output
+# ends at the east column's select; the derivation is in the bank's SDC.
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -38,3 +38,18 @@ reason = "asynchronous reset pin, synchronized by rf_sync in the west column"
 
 [power]
 macro_mw.fakeram7_256x32 = 2.5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
