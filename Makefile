@@ -1,0 +1,65 @@
+BUILD := build
+PYTHON ?= python3
+THREADS ?= 4
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+.PHONY: FORCE tech synth synth-rf_bank synth-tarifa_rf clean-synth
+
+# CONTENT STAMPS
+# The checkout is laid anew each session while build/ is kept, so file dates
+# say nothing. A stage depends on a stamp that holds its settings and the
+# sha256 of each source input, and the stamp is rewritten only when that text
+# changes. Use it as the whole recipe of a rule that depends on FORCE:
+#   $(BUILD)/x/1_stage.stamp: FORCE
+#   	$(call content_stamp,INPUT FILES,SETTINGS)
+define content_stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(subst ','\'',$(strip $(2)))'; sha256sum -- $(1) </dev/null; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# DESIGN FILES
+# design.json and designs/rf_bank.json list the RTL in reading order.
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ifneq ($(wildcard design.json),)
+TOP_RTL := $(call json_files,design.json)
+else
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+endif
+ifneq ($(wildcard designs/rf_bank.json),)
+BANK_RTL := $(call json_files,designs/rf_bank.json)
+else
+BANK_RTL := $(sort $(wildcard rtl/*.sv))
+endif
+ifeq ($(strip $(TOP_RTL)),)
+$(error no RTL files found for tarifa_rf)
+endif
+ifeq ($(strip $(BANK_RTL)),)
+$(error no RTL files found for rf_bank)
+endif
+
+# TECHNOLOGY SET-UP
+# Rebuilt at every run. The script writes a file only when its content
+# changes, so make restarts once after a change and never loops.
+$(BUILD)/tech/tech.mk: FORCE
+	$(PYTHON) flow/techsetup.py --out $(BUILD)/tech
+
+tech: $(BUILD)/tech/tech.mk
+
+include $(BUILD)/tech/tech.mk
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/tb.mk
+
+# SYNTHESIS
+synth: synth-rf_bank synth-tarifa_rf
+synth-rf_bank: $(BUILD)/rf_bank/1_synth.v
+synth-tarifa_rf: $(BUILD)/tarifa_rf/1_synth.v
+
+clean-synth:
+	rm -rf $(BUILD)/rf_bank/1_synth.* $(BUILD)/tarifa_rf/1_synth.*
