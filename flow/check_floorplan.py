@@ -68,8 +68,12 @@ elif match.group(1) != routing_layers[level]:
 
 # UTILIZATION AT THE FLOORPLAN
 block = read_layout(floorplan_def)
-core = block.getCoreArea()
-core_area = um(core.dx(), block) * um(core.dy(), block)
+# A DEF holds no core box, and the rows alone stop short where a macro stands
+# against the core edge, so the core is taken as the box around rows and macros.
+boxes = [row.getBBox() for row in block.getRows()] + [inst.getBBox() for inst in macros(block)]
+core_width = um(max(box.xMax() for box in boxes) - min(box.xMin() for box in boxes), block)
+core_height = um(max(box.yMax() for box in boxes) - min(box.yMin() for box in boxes), block)
+core_area = core_width * core_height
 cell_area = 0.0
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -228,7 +232,7 @@ def next_scan_input(net, depth=0):
     # put on a flop's output, and crosses a bank through its scan ports.
     targets = [iterm for iterm in net.getITerms()
                if iterm.getMTerm().getName() in ("SI", "scan_in")]
-    if targets or depth > 8:
+    if targets or depth > 40:
         return targets
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
@@ -242,7 +246,7 @@ def next_scan_input(net, depth=0):
 def reaches(net, goal, depth=0):
     if net == goal:
         return True
-    if depth > 8:
+    if depth > 40:
         return False
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()

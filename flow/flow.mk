@@ -1,0 +1,97 @@
+# LAYOUT STAGES
+# Floorplan, power grid and placement of both levels. The root Makefile
+# includes this after the technology set-up and the tool variables.
+# $(PNR_RUN) runs one stage script and exits non-zero on its first error.
+
+FLOW_SCRIPTS := flow/scripts
+FLOW_VIEWER ?= openroad
+
+# Views of the placed bank that the top reads in its place.
+BANK_LEF := $(BUILD)/rf_bank/rf_bank.lef
+BANK_LIB_SS := $(BUILD)/rf_bank/rf_bank_ss.lib
+
+flow_lefs.rf_bank = $(TECH_LEFS)
+flow_libs.rf_bank = $(TECH_LIB_SS) $(TECH_MACRO_LIBS)
+flow_lefs.tarifa_rf = $(TECH_LEFS) $(BANK_LEF)
+flow_libs.tarifa_rf = $(TECH_LIB_SS) $(TECH_MACRO_LIBS) $(BANK_LIB_SS)
+
+# Inputs that every stage of a level reads.
+flow_shared = $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/scan.tcl flow/$(1).tcl \
+  $(TECH_TCL) $(TECH_RC_TCL) $(TECH_TRACKS_TCL) $(flow_lefs.$(1)) $(flow_libs.$(1))
+
+flow_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) TECH_TCL=$(TECH_TCL) \
+  NETLIST=$(BUILD)/$(1)/1_synth.v SDC_FILE=constraints/$(1).func.sdc \
+  LEF_FILES="$(flow_lefs.$(1))" LIB_FILES="$(flow_libs.$(1))"
+
+# $(call flow_stage,LEVEL,SCRIPT,LOG)
+flow_stage = test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }; \
+  $(flow_env) $(PNR_RUN) $(FLOW_SCRIPTS)/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
+  || { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }
+
+# STAMPS
+# Each stage's stamp holds the stamp of the stage before it, so a change
+# anywhere upstream reaches every later stage.
+$(BUILD)/%/2_floorplan.stamp: FORCE $(BUILD)/%/1_synth.stamp
+	$(call content_stamp,$(BUILD)/$*/1_synth.stamp $(FLOW_SCRIPTS)/2_floorplan.tcl $(call flow_shared,$*),$(PNR_RUN) $(PNR_VERSION))
+
+$(BUILD)/%/3_pdn.stamp: FORCE $(BUILD)/%/2_floorplan.stamp
+	$(call content_stamp,$(BUILD)/$*/2_floorplan.stamp $(FLOW_SCRIPTS)/3_pdn.tcl,pdn)
+
+$(BUILD)/%/4_place.stamp: FORCE $(BUILD)/%/3_pdn.stamp
+	$(call content_stamp,$(BUILD)/$*/3_pdn.stamp $(FLOW_SCRIPTS)/4_place.tcl constraints/$*.func.sdc constraints/$*.common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,place)
+
+# STAGES
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp $(BUILD)/%/1_synth.v
+	@echo "floorplan of $*"
+	$(call flow_stage,$*,2_floorplan,2_floorplan)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp $(BUILD)/%/2_floorplan.odb
+	@echo "power grid of $*"
+	$(call flow_stage,$*,3_pdn,3_pdn)
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp $(BUILD)/%/3_pdn.odb
+	@echo "placement of $*"
+	$(call flow_stage,$*,4_place,4_place)
+
+$(BUILD)/tarifa_rf/2_floorplan.stamp: $(BANK_LEF) $(BANK_LIB_SS)
+
+# PICTURES
+$(BUILD)/%/place.png: $(BUILD)/%/4_place.odb $(FLOW_SCRIPTS)/picture.tcl
+	LEF_FILES="$(flow_lefs.$*)" PICTURE_DEF=$(BUILD)/$*/4_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(BUILD)/$*/place.png.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/place.png.log; exit 1; }
+	test -s $@
+
+# BANK VIEWS
+# The timing view is written from the bank's constraints without the driving
+# cells, which would otherwise be counted into every arc.
+$(BUILD)/rf_bank/views/rf_bank.func.sdc: constraints/rf_bank.func.sdc constraints/rf_bank.common.sdc
+	mkdir -p $(@D)
+	cp constraints/rf_bank.func.sdc $@
+	grep -v '^set_driving_cell' constraints/rf_bank.common.sdc > $(@D)/rf_bank.common.sdc
+
+$(BANK_LEF) $(BANK_LIB_SS): export ABSTRACT_STAGE := 4_place
+$(BANK_LEF) $(BANK_LIB_SS): export ABSTRACT_CORNER := ss
+$(BANK_LEF) $(BANK_LIB_SS): export ABSTRACT_SDC := $(BUILD)/rf_bank/views/rf_bank.func.sdc
+$(BANK_LEF) $(BANK_LIB_SS) &: $(BUILD)/rf_bank/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl $(BUILD)/rf_bank/views/rf_bank.func.sdc
+	@echo "views of the placed bank"
+	$(call flow_stage,rf_bank,abstract,abstract_ss)
+
+.PRECIOUS: $(BUILD)/%/2_floorplan.stamp $(BUILD)/%/3_pdn.stamp $(BUILD)/%/4_place.stamp
+.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb $(BUILD)/%/place.png
+
+# TARGETS
+.PHONY: floorplan-rf_bank floorplan-tarifa_rf place-rf_bank place-tarifa_rf place
+floorplan-rf_bank floorplan-tarifa_rf: floorplan-%: $(BUILD)/%/3_pdn.odb
+place-rf_bank place-tarifa_rf: place-%: $(BUILD)/%/4_place.odb $(BUILD)/%/place.png
+place: place-rf_bank place-tarifa_rf
+
+# FLOORPLAN CHECK
+# Holds the placed level and the flow's settings to the floorplan and scan
+# targets of the specification.
+check-floorplan-%: $(BUILD)/%/4_place.odb FORCE
+	CHECK_LEVEL=$* CHECK_FLOORPLAN_DEF=$(BUILD)/$*/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/$*/4_place.def \
+	  CHECK_LEFS="$(flow_lefs.$*)" CHECK_TECH_TCL=$(TECH_TCL) \
+	  $(FLOW_VIEWER) -python -exit flow/check_floorplan.py > $(BUILD)/$*/check_floorplan.log 2>&1 \
+	  || { grep -E "FAIL|Error|error" $(BUILD)/$*/check_floorplan.log; exit 1; }
+	grep -E "^(FAIL|FLOORPLAN|utilization|die|scan chain|rows)" $(BUILD)/$*/check_floorplan.log

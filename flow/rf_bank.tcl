@@ -1,0 +1,55 @@
+# FLOORPLAN
+set core_utilization 0.54             ;# cells, macros and taps over core
+set core_margin {0.864 1.08}          ;# die to core, x and y
+set die_grid {0.432 0.54}             ;# lcm of site and M5 pitch, two rows
+set min_strip 1.08                    ;# four rows above and below the SRAM block, so the top stays near 2:1
+
+# MACROS
+# Two rows of two facing pairs against the west core edge. Each pair turns
+# its pin edges toward a shared channel that holds the row-buffer slices and
+# SRAM input registers of its two slots.
+set macro_master fakeram7_256x32
+set macro_orient {{MY R0 MY R0} {MY R0 MY R0}}
+set macro_slots {{0 0} {0 1} {0 2} {0 3} {1 0} {1 1} {1 2} {1 3}}
+set macro_column_gaps {14.0 0.0 14.0} ;# at least
+set macro_row_gaps {1.0}              ;# at least
+set macro_gap_rounding up
+set macro_grid {0.054 2.16}           ;# site width, rows on the M4 pitch
+set macro_halo {1.0 1.0}              ;# rows cut around each SRAM, x and y
+
+# PINS
+# Commands, write-back and test enter at the inner (south) edge, with the
+# clock in its middle. The port leaves from the outer (north) edge.
+set pin_groups {
+  {south M5 {clk} 0.495 0.505}
+  {south M5 {scan_in rd_* rst_n scan_en wb_* scan_out} 0.02 0.98}
+  {north M5 {op_data*} 0.02 0.98}
+}
+
+# TAPS
+set tap_reach 25.0                    ;# own row, under the kit's 30 um
+
+# POWER
+# Rails on M1 and M2, straps on M5 and M6 over the whole core. The M5 straps
+# cross the SRAMs' M4 supply pins, and the M6 straps are the partition's
+# supply pins for the top.
+set pdn_pin_layers M6
+set pdn_stripes {
+  {M1 0.018 followpins}
+  {M2 0.018 followpins}
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
+set pdn_macro_connects {{M4 M5}}
+set pdn_macro_halo 1.0
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
+
+# SCAN
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_async_ports {}               ;# rst_n is synchronous in the bank

@@ -1,0 +1,14 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply rails and straps hide the cells at this scale.
+set hidden {}
+foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+# Cells vanish above about 0.15 um a pixel.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+save_image -resolution [expr {min(0.15, $width / 1000.0)}] {*}$hidden $::env(PICTURE_PNG)

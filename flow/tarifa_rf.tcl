@@ -1,0 +1,66 @@
+# FLOORPLAN
+# The north and south strips lie between core and die, so they hold no rows
+# and no cells at all and keep M2 to M6 for the banks' operand ports.
+set core_margin {0.0 12.0}            ;# die to core, x and y, at most
+set die_grid {0.432 0.54}
+set array_margins {12.0 12.0 0.0 0.0} ;# west and east columns, at most
+
+# MACROS
+# Two rows of four banks, the north row as drawn and the south row mirrored,
+# so that every bank's inner edge faces the middle channel. Banks are taken
+# in a loop, south row west to east and north row back, which keeps the
+# scan chain through u_bank0 to u_bank7 short.
+set macro_master rf_bank
+set macro_orient {{MX MX MX MX} {R0 R0 R0 R0}}
+set macro_slots {{0 0} {0 1} {0 2} {0 3} {1 3} {1 2} {1 1} {1 0}}
+set macro_column_gaps {12.0 12.0 12.0} ;# at most
+set macro_row_gaps {12.0}             ;# at most
+set macro_gap_rounding down
+set macro_grid {0.432 0.54}           ;# site and M5 pitch, two rows
+set macro_halo {0.216 0.27}           ;# rails clear of the banks' edges
+
+# CLOCK
+# The clock select drives every bank's clock pin and stands at the crossing
+# of the middle channel and the centre column, with the clock pins south of it.
+set clock_root_pin u_bank0/clk
+
+# PINS
+set pin_groups {
+  {west M4 {scan_in rst_n test_mode scan_en iss_*} 0.04 0.34}
+  {west M4 {wb_*} 0.36 0.64}
+  {west M4 {scan_out} 0.70 0.71}
+  {south M5 {clk scan_clk} 0.495 0.505}
+  {east M4 {op_valid op_beat* op_a_data* op_b_data* op_c_data*} 0.02 0.98}
+}
+
+# TAPS
+set tap_reach 25.0
+
+# POWER
+# Rails in the channels and columns rise on M5 straps. The M8 and M9 mesh
+# has a strap pair on the centre line of every channel and column and three
+# more over each bank ("lanes 4"), and meets the banks' M6 supply pins
+# through vias over the banks.
+set pdn_pin_layers {M8 M9}
+set pdn_stripes {
+  {M1 0.018 followpins}
+  {M2 0.018 followpins}
+  {M5 0.12 0.072 5.4 0.3}
+  {M8 1.6 1.6 lanes 4}
+  {M9 1.6 1.6 lanes 4}
+}
+set pdn_connects {{M1 M2} {M2 M5} {M5 M8} {M8 M9 0.114}}
+set pdn_macro_connects {{M6 M9}}
+set pdn_macro_halo 0.0
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
+
+# SCAN
+# The top's own flops follow u_bank7 in the chain.
+set scan_enable_port scan_en
+set scan_chain_start u_bank7/scan_out
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_async_ports {rst_n}
