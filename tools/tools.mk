@@ -8,11 +8,11 @@ EQCHECK ?= eqcheck
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
 GATESYN_VERSION := $(shell $(GATESYN) --version)
-LAYPNR_VERSION := $(shell $(LAYPNR) --version)
+PNR_VERSION := $(shell $(LAYPNR) --version)
 ifeq ($(strip $(GATESYN_VERSION)),)
 $(error $(GATESYN) does not run)
 endif
-ifeq ($(strip $(LAYPNR_VERSION)),)
+ifeq ($(strip $(PNR_VERSION)),)
 $(error $(LAYPNR) does not run)
 endif
 
