@@ -49,9 +49,12 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp $(BUILD)/%/2_floorplan.odb
 	@echo "power grid of $*"
 	$(call flow_stage,$*,3_pdn,3_pdn)
 
+# A constraint that matches nothing is only a warning to the timer, so the
+# log is searched for it.
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp $(BUILD)/%/3_pdn.odb
 	@echo "placement of $*"
 	$(call flow_stage,$*,4_place,4_place)
+	@! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(BUILD)/$*/4_place.log
 
 $(BUILD)/tarifa_rf/2_floorplan.stamp: $(BANK_LEF) $(BANK_LIB_SS)
 

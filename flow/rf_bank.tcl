@@ -53,3 +53,6 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_async_ports {}               ;# rst_n is synchronous in the bank
+
+# CONSTRAINT CHECKS
+set check_setup_allowed {}

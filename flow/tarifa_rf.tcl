@@ -64,3 +64,8 @@ set scan_chain_start u_bank7/scan_out
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_async_ports {rst_n}
+
+# CONSTRAINT CHECKS
+# rst_n has no input delay, because it is asynchronous and bounded by a
+# maximum delay into the synchronizer's first stage instead.
+set check_setup_allowed {rst_n u_reset.u_sync.meta*/D}

@@ -4,6 +4,50 @@ source [file join [file dirname [info script]] scan.tcl]
 read_stage [file join $results 3_pdn.odb]
 read_constraints
 set_dont_use $tech_dont_use
+
+# CONSTRAINT AND MACRO CHECKS
+# An unclocked register or an unconstrained endpoint stops the flow here,
+# before the placer times around it.
+set setup_report [file join $results 4_place.check_setup.rpt]
+check_setup -verbose > $setup_report
+set report_file [open $setup_report]
+foreach line [split [read $report_file] "\n"] {
+  if {![regexp {^  (\S+)} $line -> name]} {
+    continue
+  }
+  set allowed 0
+  foreach pattern $check_setup_allowed {
+    if {[string match $pattern $name]} {
+      set allowed 1
+    }
+  }
+  if {!$allowed} {
+    error "check_setup reports $name, see $setup_report"
+  }
+}
+close $report_file
+
+set block [ord::get_db_block]
+set core [$block getDieArea]
+set placed_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] is not fixed inside the die"
+  }
+  foreach other $placed_macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend placed_macros $inst
+}
 set_routing_layers -signal $tech_signal_layers($design) -clock $tech_clock_layers($design)
 
 # SCAN FLOPS
