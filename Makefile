@@ -63,3 +63,19 @@ synth-tarifa_rf: $(BUILD)/tarifa_rf/1_synth.v
 
 clean-synth:
 	rm -rf $(BUILD)/rf_bank/1_synth.* $(BUILD)/tarifa_rf/1_synth.*
+
+# CONTINUOUS INTEGRATION
+# The testbench, mutants and equivalence at both levels, the bank's flow
+# through placement, the floorplan check and the early sign-off runs.
+SIGNOFF ?= signoff
+
+.PHONY: ci
+ci:
+	$(PYTHON) -m pytest -q model/test_model.py
+	$(SIGNOFF) run signoff/tarifa_rf.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/rf_bank.toml --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf
+	$(MAKE) eqcheck-rf_bank EQCHECK_NETLIST=$(BUILD)/rf_bank/4_place.v
+	$(SIGNOFF) run signoff/rf_bank.toml --early $(BUILD)/rf_bank/4_place.def
+	$(SIGNOFF) run signoff/tarifa_rf.toml --early $(BUILD)/tarifa_rf/1_synth.v
