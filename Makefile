@@ -76,6 +76,7 @@ ci:
 	$(SIGNOFF) run signoff/rf_bank.toml --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf
+	$(PYTHON) flow/check_vt_share.py $(BUILD)/rf_bank/4_place.def $(BUILD)/tarifa_rf/4_place.def
 	$(MAKE) eqcheck-rf_bank EQCHECK_NETLIST=$(BUILD)/rf_bank/4_place.v
 	$(SIGNOFF) run signoff/rf_bank.toml --early $(BUILD)/rf_bank/4_place.def
 	$(SIGNOFF) run signoff/tarifa_rf.toml --early $(BUILD)/tarifa_rf/1_synth.v

@@ -180,6 +180,47 @@ by location. Each bank has one chain from its ``scan_in`` to its
 then through the top's own registers. The scan flip-flop has only an inverted
 output, so the chain inverts at every stage.
 
+Sizes
+-----
+
+The requirements estimated 20,000 cells for each bank and 14,000 at the top,
+with about 174,000 cells as placed. The first synthesis and placement of the
+full-size RTL give far fewer in the banks:
+
+============== ============ ============= ============== ===========
+Level          Estimate     Synthesized   Placed         Flip-flops
+============== ============ ============= ============== ===========
+``rf_bank``    20,000       5,939         6,261          2,066
+``tarifa_rf``  14,000       6,224         14,065         1,388
+whole design   174,000      53,736        64,153         17,916
+============== ============ ============= ============== ===========
+
+Placed counts leave out taps. At the top 7,841 of the placed cells are
+buffers on the wires that cross the die. Figures are from the synthesis and
+placement runs recorded in the run records of the first placement.
+
+``ROW_ENTRIES`` moves the bank's size most, by about 256 flip-flops and 256
+select cells for each entry, so even 7 entries would leave a bank near
+7,000 cells. The bank is small because its storage is in the SRAMs and each
+of its datapaths is a register stage with one select or compare in front.
+The planned size is therefore corrected to about 6,000 cells for each bank as
+synthesized and about 54,000 for the design. Nothing is added to reach the
+estimate.
+
+Outlines
+~~~~~~~~
+
+At 54% starting utilization the bank needs 983 um2 of cells, 2,809 um2 of
+SRAM and 57 um2 of taps, so a core of about 7,140 um2. The SRAM block is
+61.6 x 85.2 um and sets the core height, with four rows above and below it,
+at 87.5 um. The core is then 81.6 um wide and the die 83.4 x 89.6 um.
+
+The top follows from the banks and the 12 um limit on channels. Four banks
+and five channels of 11.7 um make 391.8 um, and two banks with the middle
+channel and the two strips of 11.9 um make 214.9 um. The top is 1.82:1.
+A bank shorter than its SRAM block is not possible, so the top cannot come
+nearer 2:1 without lowering the banks' utilization.
+
 Timing budgets
 --------------
 
@@ -245,7 +286,6 @@ Top
   stock tap insertion leaves their rows bare. The floorplan script places a
   tap in every row segment there, and the floorplan check in CI fails on any
   row segment without one.
-- With banks of about 100 x 100 um the top is about 460 x 236 um, near 2:1.
 
 Power
 -----

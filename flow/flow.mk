@@ -98,3 +98,18 @@ check-floorplan-%: $(BUILD)/%/4_place.odb FORCE
 	  $(FLOW_VIEWER) -python -exit flow/check_floorplan.py > $(BUILD)/$*/check_floorplan.log 2>&1 \
 	  || { grep -E "FAIL|Error|error" $(BUILD)/$*/check_floorplan.log; exit 1; }
 	grep -E "^(FAIL|FLOORPLAN|utilization|die|scan chain|rows)" $(BUILD)/$*/check_floorplan.log
+
+# DOCUMENT PICTURES
+# Small pictures of the placed levels for the README, committed with this rule
+# as their generator.
+doc/images/%_place.png: $(BUILD)/%/4_place.odb $(FLOW_SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(flow_lefs.$*)" PICTURE_DEF=$(BUILD)/$*/4_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION.$*) \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(BUILD)/$*/doc_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/doc_picture.log; exit 1; }
+
+PICTURE_RESOLUTION.tarifa_rf = 0.55
+PICTURE_RESOLUTION.rf_bank = 0.2
+
+.PHONY: pictures
+pictures: doc/images/tarifa_rf_place.png doc/images/rf_bank_place.png

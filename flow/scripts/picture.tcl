@@ -11,4 +11,8 @@ foreach layer {M1 M2 M5 M6 M7 M8 M9} {
 # Cells vanish above about 0.15 um a pixel.
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-save_image -resolution [expr {min(0.15, $width / 1000.0)}] {*}$hidden $::env(PICTURE_PNG)
+set resolution [expr {min(0.15, $width / 1000.0)}]
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$hidden $::env(PICTURE_PNG)

@@ -1,0 +1,81 @@
+Runs
+====
+
+One row for each run of the flow. Slack is at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks, 5% derates and 28 ps setup uncertainty, as the
+placement stage reports it. Hold, overflow and DRC are not measured before
+the clock tree and routing, and stand as "n/m". Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - f97a3d1
+     - rf_bank
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - r01
+     - f97a3d1
+     - tarifa_rf
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - r02
+     - f9f5239
+     - rf_bank
+     - placement
+     - +96.0
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 7,474 (77.8 x 96.1)
+   * - r02
+     - f9f5239
+     - tarifa_rf
+     - placement
+     - +86.1
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 84,169 (369.4 x 227.9)
+   * - r03
+     - 107eb91
+     - rf_bank
+     - placement
+     - +107.0
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 7,474 (83.4 x 89.6)
+   * - r03
+     - 107eb91
+     - tarifa_rf
+     - placement
+     - +85.0
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 84,211 (391.8 x 214.9)
