@@ -53,9 +53,9 @@
       "+test=queue",
       "+test=error",
       "+test=reset",
+      "+test=scan",
       "+test=random1",
-      "+test=random2",
-      "+test=random3"
+      "+test=random2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

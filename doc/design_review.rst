@@ -90,7 +90,7 @@ testbench (``+test=NAME``) unless another check is named.
      - serious
      - *k* is at least 1. Such an instruction delivers eight beats with all
        buses at zero.
-     - runs ``queue`` and ``random1`` to ``random3``.
+     - runs ``queue``, ``random1`` and ``random2``.
    * - 9
      - Results still in the ALU when the block is reset arrive after reset
        and are tagged with a new instruction's destination.

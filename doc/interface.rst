@@ -302,7 +302,12 @@ Mode        ``test_mode`` ``scan_en`` Behaviour
 =========== ============= =========== =============================================
 ``func``    0             0           functional, clocked by ``clk``
 ``shift``   1             1           every register shifts its chain on ``scan_clk``
+capture     1             0           functional, clocked by ``scan_clk``
 =========== ============= =========== =============================================
+
+Capture is not a timing mode of its own. Its paths are those of ``func`` at
+the scan clock's far longer period. ``test_mode`` may change only while both
+clocks are low.
 
 The scan chain runs from ``scan_in`` through the registers of ``u_bank0`` to
 ``u_bank7`` and then through the top's own registers to ``scan_out``. Each

@@ -24,6 +24,7 @@ INPUT_FIELDS = [
     ("wb_data", 128), ("iss_mask", 32), ("iss_src_a", 5), ("iss_src_b", 5),
     ("iss_src_c", 5), ("iss_src_en", 3), ("iss_dst", 5), ("iss_dst_en", 1),
     ("iss_warp", 4), ("iss_cfg", 1), ("iss_valid", 1), ("wb_valid", 1), ("rst_n", 1),
+    ("test_mode", 1),
 ]
 EXPECT_FIELDS = [
     ("op_a_data", 128), ("op_b_data", 128), ("op_c_data", 128), ("lane_care", 12),
@@ -155,6 +156,7 @@ class Stimulus:
         self.handshakes = []
         self.offer = None
         self.rst_n = 0
+        self.test_mode = 0
         self.rotation = [0] * WARPS
         self.t = 0
 
@@ -191,7 +193,8 @@ class Stimulus:
             pins.wb_data = self.rng.getrandbits(128)
 
         self.model.step(pins)
-        fields = {name: getattr(pins, name) for name, _ in INPUT_FIELDS}
+        fields = {name: getattr(pins, name) for name, _ in INPUT_FIELDS if name != "test_mode"}
+        fields["test_mode"] = self.test_mode
         fields.update(expected_fields(out))
         self.records.append(pack(fields))
         if handshake:
@@ -285,6 +288,14 @@ class Stimulus:
         self.rotation = [0] * WARPS
         self.idle(low)
         self.rst_n = 1
+
+    def select_clock(self, test_mode, quiet=6):
+        """Moves the design to scan_clk (1) or clk (0). The model counts cycles of
+        whichever clock is selected; the bench switches while both are low."""
+        self.settle()
+        self.idle(quiet)
+        self.test_mode = test_mode
+        self.idle(quiet)
 
     def wait_ready(self, limit=2000):
         """Ticks until the model's iss_ready is high in the current cycle."""
@@ -432,6 +443,20 @@ def run_conflict(stim):
         stim.issue(op(warp, *srcs, dst=dst, mask=rng.choice([FULL_MASK, rng.getrandbits(32)]),
                       results=stim.results(rng.random() < 0.3)))
     stim.settle()
+
+    # two- and three-way conflicts in every bank at the minimum spacing
+    for reg in range(32):
+        stim.write(6, reg, uniform=rng.random() < 0.3)
+    for bank in range(8):
+        regs = [bank + 8 * i for i in range(4)]
+        for _ in range(4):
+            stim.issue(op(6, *rng.sample(regs, 3), dst=rng.choice([None, rng.randrange(32)]),
+                          results=stim.results(rng.random() < 0.3)))
+            pair = rng.sample(regs, 2) + [rng.choice([None, rng.randrange(32)])]
+            rng.shuffle(pair)
+            stim.issue(op(6, *pair, dst=rng.choice([None, rng.choice(regs)]),
+                          results=stim.results(rng.random() < 0.3)))
+    stim.settle()
     stim.idle(4)
 
 
@@ -532,6 +557,28 @@ def run_uniform(stim):
     stim.settle()
     for srcs in ((0, 1, 2), (0, 8, 16), (16, 16, 1), (2, 0, 2)):
         stim.issue(op(3, *srcs, dst=rng.choice([None, 24])))
+    stim.settle()
+
+    # Equal results under a partial mask leave the flag clear. A full-mask
+    # instruction waits behind each one in the queue, and the inactive threads
+    # hold other values, so a wrong flag shows as a broadcast of thread 0.
+    stim.issue(cfg_rotation(4, 6))
+    for bank in range(8):
+        reg = bank + 8 * rng.randrange(4)
+        behind = (reg + 8 * rng.randrange(1, 4)) % 32
+        stim.write(4, reg)
+        stim.settle()
+        mask = (rng.getrandbits(32) | 1) & ~(1 << rng.randrange(1, 32))
+        if bank == 5:
+            mask &= ~1
+        stim.alu.hold = True
+        stim.issue(op(4, dst=reg, mask=mask, results=stim.results(True)))
+        stim.issue(op(4, dst=behind, results=stim.results(True)))
+        stim.idle(rng.randrange(4))
+        stim.alu.hold = False
+        stim.settle()
+        assert not stim.uniform(4, reg) and stim.uniform(4, behind)
+        stim.issue(op(4, reg, behind, None))
     stim.settle()
 
     # random uniform traffic
@@ -635,6 +682,16 @@ def run_config(stim):
     stim.settle()
     read_all(stim, 9, [0, 1, 2, 3])
     read_all(stim, 4, [0, 1, 2, 3, 24, 25])
+    stim.settle()
+
+    # every rotation bit of every warp, on reads and on write-backs
+    for warp in range(WARPS):
+        stim.write(warp, 30)
+    for even, odd in ((1, 6), (2, 5), (4, 3), (7, 0), (0, 0)):
+        for warp in range(WARPS):
+            stim.issue(cfg_rotation(warp, odd if warp & 1 else even))
+        for warp in range(WARPS):
+            stim.issue(op(warp, 30, None, 31 if stim.known(warp, 31) else None, dst=31))
     stim.settle()
     stim.idle(4)
 
@@ -764,6 +821,30 @@ def run_queue(stim):
     stim.settle()
     read_all(stim, 7, list(range(8, 24)))
     stim.settle()
+
+    # A partial-mask instruction with equal results at every queue position,
+    # among full-mask ones with equal results. Its flag must stay clear
+    # whatever the entries around it hold.
+    stim.issue(cfg_detect(1))
+    for position in range(8):
+        reg = 24 + position
+        stim.write(12, reg)
+        stim.settle()
+        stim.alu.hold = True
+        for i in range(8):
+            if i == position:
+                mask = (rng.getrandbits(32) | 1) & ~(1 << rng.randrange(1, 32))
+                stim.issue(op(12, dst=reg, mask=mask, results=stim.results(True)))
+            else:
+                stim.issue(op(12, dst=i + 8 * rng.randrange(3), results=stim.results(True)))
+        stim.idle(rng.randrange(2, 6))
+        stim.alu.hold = False
+        stim.alu.rate = 0.6
+        stim.settle()
+        stim.alu.rate = 1.0
+        assert not stim.uniform(12, reg)
+        stim.issue(op(12, reg, None, None))
+    stim.settle()
     stim.idle(4)
 
 
@@ -872,6 +953,42 @@ def run_reset(stim):
     stim.idle(4)
 
 
+def run_scan(stim):
+    rng = stim.rng
+    stim.reset(6)
+    stim.issue(cfg_detect(1))
+    for reg in range(0, 32, 2):
+        stim.write(10, reg, uniform=reg % 6 == 0)
+    stim.settle()
+
+    # functional traffic on scan_clk, with a reset in the middle
+    stim.select_clock(1)
+    stim.issue(cfg_rotation(10, 5))
+    for reg in range(1, 32, 2):
+        stim.write(10, reg, uniform=reg % 5 == 0, mask=rng.choice([FULL_MASK, rng.getrandbits(32)]))
+    stim.issue(op(10, 2, 10, 18, dst=26))
+    stim.issue(op(10, 4, 12, 5, dst=7, mask=0x00FFFF00))
+    stim.issue(op(10, 0, 6, 8, dst=9))
+    stim.settle()
+    stim.reset(5)
+    stim.issue(cfg_detect(1))
+    stim.issue(cfg_rotation(10, 3))
+    for _ in range(12):
+        srcs = [rng.choice([None, rng.randrange(32)]) for _ in range(3)]
+        stim.issue(op(10, *srcs, dst=rng.choice([None, rng.randrange(32)]),
+                      results=stim.results(rng.random() < 0.3)))
+    stim.settle()
+
+    # a beat with nothing pending
+    stim.tick(rng.getrandbits(128))
+
+    # back on clk, everything written on scan_clk read again
+    stim.select_clock(0)
+    read_all(stim, 10, list(range(32)))
+    stim.settle()
+    stim.idle(4)
+
+
 def run_random(stim, cycles, resets=False, stray=False):
     rng = stim.rng
     stim.reset(rng.randrange(4, 10))
@@ -932,9 +1049,9 @@ RUNS = {
     "queue": (7, run_queue, 0),
     "error": (8, run_error, 0),
     "reset": (9, run_reset, 0),
+    "scan": (10, run_scan, 0),
     "random1": (11, lambda s: run_random(s, 2200), 0),
-    "random2": (12, lambda s: run_random(s, 2200, stray=True, resets=True), 0),
-    "random3": (13, lambda s: run_random(s, 2200, resets=True), 0),
+    "random2": (12, lambda s: run_random(s, 4400, stray=True, resets=True), 0),
 }
 
 

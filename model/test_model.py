@@ -212,6 +212,22 @@ def test_partial_mask_keeps_other_threads():
     assert d.model.sram[0][3] == [new[t] if (0x0000FF0F >> t) & 1 else old[t] for t in range(32)]
 
 
+def test_equal_results_under_partial_mask_leave_flag_clear():
+    d = Driver()
+    d.config(1, 1)
+    old = thread_values(40)
+    mask = 0xFFFF7FFF
+    d.write(0, 3, old)
+    d.write(0, 3, [0x99] * 32, mask=mask)
+    d.until(60)
+    assert (0, 3) not in d.model.flags
+    a = d.issue(iss_src_a=3, iss_src_en=1)
+    want = [0x99 if (mask >> t) & 1 else old[t] for t in range(32)]
+    for b, (_, out) in enumerate(d.beats_of(a)):
+        assert not out.uniform[0]
+        assert out.op_data[0] == [want[lane_thread(b, j, 0)] for j in range(4)]
+
+
 def test_write_back_error_timing():
     d = Driver()
     for _ in range(5):

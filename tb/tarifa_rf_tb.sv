@@ -9,7 +9,7 @@ module tarifa_rf_tb;
 
   // one cycle of a run, inputs then expected outputs
   typedef struct packed {
-    logic [6:0]   pad;
+    logic [5:0]   pad;
     logic [2:0]   uniform;
     logic         error_care;
     logic         wb_error;
@@ -23,6 +23,7 @@ module tarifa_rf_tb;
     logic [127:0] op_c_data;
     logic [127:0] op_b_data;
     logic [127:0] op_a_data;
+    logic         test_mode;
     logic         rst_n;
     logic         wb_valid;
     logic         iss_valid;
@@ -98,9 +99,16 @@ module tarifa_rf_tb;
 
   // CLOCKS
 
+  localparam real SCAN_PERIOD_NS = 10.0;
+
   real     period_ns = 0.943;
   realtime high_time;
   realtime low_time;
+  logic    clk_run = 1'b1;
+  logic    bench_clk;
+
+  // The bench's own copy of the clock select, for its checks.
+  assign bench_clk = test_mode ? scan_clk : clk;
 
   initial begin
     int period_ps;
@@ -112,13 +120,19 @@ module tarifa_rf_tb;
     high_ps   = (period_ps + 1) / 2;
     high_time = high_ps / 1000.0;
     low_time  = (period_ps - high_ps) / 1000.0;
+    // clk is held low while the design runs on scan_clk.
     forever begin
-      #(low_time)  clk = 1'b1;
+      #(low_time);
+      if (!clk_run) begin
+        wait (clk_run);
+        #(low_time);
+      end
+      clk = 1'b1;
       #(high_time) clk = 1'b0;
     end
   end
 
-  always #5 scan_clk = ~scan_clk;
+  always #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
 
   // REPORTING
 
@@ -150,10 +164,10 @@ module tarifa_rf_tb;
   logic       settled;
   logic [2:0] next_beat = '0;
 
-  always @(posedge clk) reset_history <= {reset_history[4:0], rst_n};
+  always @(posedge bench_clk) reset_history <= {reset_history[4:0], rst_n};
   assign settled = rst_n && &reset_history;
 
-  always @(posedge clk)
+  always @(posedge bench_clk)
     if (!settled)
       next_beat <= '0;
     else if (op_valid)
@@ -183,11 +197,11 @@ module tarifa_rf_tb;
   assign conflict_free_handshake = settled && iss_valid && iss_ready && !iss_cfg &&
                                    degree(iss_src_a, iss_src_b, iss_src_c, iss_src_en) == 1;
 
-  beat_order: assert property (@(posedge clk) disable iff (!settled)
+  beat_order: assert property (@(posedge bench_clk) disable iff (!settled)
                                op_valid |-> op_beat == next_beat)
     else fail($sformatf("op_beat %0d where beat %0d was due", op_beat, next_beat));
 
-  first_beat: assert property (@(posedge clk) disable iff (!settled)
+  first_beat: assert property (@(posedge bench_clk) disable iff (!settled)
                                $past(conflict_free_handshake, LATENCY) |-> op_valid && op_beat == 3'd0)
     else fail("a conflict-free instruction's first beat is not 8 cycles after its handshake");
 
@@ -196,6 +210,7 @@ module tarifa_rf_tb;
   logic [$bits(record_t)-1:0] vectors [0:MAX_CYCLES];
   record_t record;
   int      cycles;
+  int      scan_cycles;
   bit      figures;
 
   // measured on the ports
@@ -294,24 +309,45 @@ module tarifa_rf_tb;
     figures = header[64];
     if (cycles < 1 || cycles > MAX_CYCLES)
       fail($sformatf("%s holds %0d cycles", path, cycles));
-    $display("run %s: %0d cycles from %s", test, cycles, path);
+    scan_cycles = 0;
+    for (int t = 1; t <= cycles; t++) begin
+      record = record_t'(vectors[t]);
+      if (record.test_mode) scan_cycles++;
+    end
+    $display("run %s: %0d cycles from %s, %0d of them on scan_clk", test, cycles, path,
+             scan_cycles);
 
     fork
       begin
-        #((cycles + 64) * period_ns);
+        #((cycles + 64) * period_ns + (scan_cycles + 64) * SCAN_PERIOD_NS);
         fail("watchdog: the run did not end");
       end
     join_none
 
     // Inputs change at the falling edge, after the outputs of the cycle are checked.
     for (int t = 0; t < cycles; t++) begin
-      @(negedge clk);
+      if (test_mode) @(negedge scan_clk);
+      else @(negedge clk);
       record = record_t'(vectors[t + 1]);
+
+      // CLOCK SELECT
+      // test_mode changes only while clk and scan_clk are both low, so that
+      // the selected clock has no short pulse.
+      if (record.test_mode && !test_mode) begin
+        clk_run = 1'b0;
+        @(negedge scan_clk);
+        test_mode = 1'b1;
+      end else if (!record.test_mode && test_mode) begin
+        test_mode = 1'b0;
+        clk_run = 1'b1;
+      end
+
       check(t, record);
       drive(record);
       measure(t);
     end
-    @(negedge clk);
+    if (test_mode) @(negedge scan_clk);
+    else @(negedge clk);
 
     $display("%0d instructions, %0d operand beats, %0d of them with a uniform source",
              instructions, beats, uniform_beats);

@@ -6,7 +6,7 @@ TB_TIMEOUT    ?= 60
 TB_SIM_ARGS   ?=
 ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 
-TB_RUNS = workload conflict uniform mask config hazard queue error reset random1 random2 random3
+TB_RUNS = workload conflict uniform mask config hazard queue error reset scan random1 random2
 
 # DESIGN FILES
 # design.json gives the RTL list, clock period and runs; without it the
