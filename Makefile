@@ -54,6 +54,8 @@ tech: $(BUILD)/tech/tech.mk
 include $(BUILD)/tech/tech.mk
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/route.mk
+-include flow/finish.mk
 -include tb/tb.mk
 
 # SYNTHESIS
