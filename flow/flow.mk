@@ -28,33 +28,38 @@ flow_stage = test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }; \
   $(flow_env) $(PNR_RUN) $(FLOW_SCRIPTS)/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
   || { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }
 
-# STAMPS
+# STAMPS AND STAGES
 # Each stage's stamp holds the stamp of the stage before it, so a change
-# anywhere upstream reaches every later stage.
-$(BUILD)/%/2_floorplan.stamp: FORCE $(BUILD)/%/1_synth.stamp
-	$(call content_stamp,$(BUILD)/$*/1_synth.stamp $(FLOW_SCRIPTS)/2_floorplan.tcl $(call flow_shared,$*),$(PNR_RUN) $(PNR_VERSION))
+# anywhere upstream reaches every later stage. The rules are written out for
+# each level, because make takes a stamp that a pattern rule has just
+# rechecked for changed, and would redo every stage.
+define flow_level
+$(BUILD)/$(1)/2_floorplan.stamp: FORCE $(BUILD)/$(1)/1_synth.stamp
+	$$(call content_stamp,$(BUILD)/$(1)/1_synth.stamp $(FLOW_SCRIPTS)/2_floorplan.tcl $$(call flow_shared,$(1)),$$(PNR_RUN) $$(PNR_VERSION))
 
-$(BUILD)/%/3_pdn.stamp: FORCE $(BUILD)/%/2_floorplan.stamp
-	$(call content_stamp,$(BUILD)/$*/2_floorplan.stamp $(FLOW_SCRIPTS)/3_pdn.tcl,pdn)
+$(BUILD)/$(1)/3_pdn.stamp: FORCE $(BUILD)/$(1)/2_floorplan.stamp
+	$$(call content_stamp,$(BUILD)/$(1)/2_floorplan.stamp $(FLOW_SCRIPTS)/3_pdn.tcl,pdn)
 
-$(BUILD)/%/4_place.stamp: FORCE $(BUILD)/%/3_pdn.stamp
-	$(call content_stamp,$(BUILD)/$*/3_pdn.stamp $(FLOW_SCRIPTS)/4_place.tcl constraints/$*.func.sdc constraints/$*.common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,place)
+$(BUILD)/$(1)/4_place.stamp: FORCE $(BUILD)/$(1)/3_pdn.stamp
+	$$(call content_stamp,$(BUILD)/$(1)/3_pdn.stamp $(FLOW_SCRIPTS)/4_place.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,place)
 
-# STAGES
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp $(BUILD)/%/1_synth.v
-	@echo "floorplan of $*"
-	$(call flow_stage,$*,2_floorplan,2_floorplan)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp $(BUILD)/$(1)/1_synth.v
+	@echo "floorplan of $(1)"
+	$$(call flow_stage,$(1),2_floorplan,2_floorplan)
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp $(BUILD)/%/2_floorplan.odb
-	@echo "power grid of $*"
-	$(call flow_stage,$*,3_pdn,3_pdn)
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp $(BUILD)/$(1)/2_floorplan.odb
+	@echo "power grid of $(1)"
+	$$(call flow_stage,$(1),3_pdn,3_pdn)
 
 # A constraint that matches nothing is only a warning to the timer, so the
 # log is searched for it.
-$(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp $(BUILD)/%/3_pdn.odb
-	@echo "placement of $*"
-	$(call flow_stage,$*,4_place,4_place)
-	@! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(BUILD)/$*/4_place.log
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp $(BUILD)/$(1)/3_pdn.odb
+	@echo "placement of $(1)"
+	$$(call flow_stage,$(1),4_place,4_place)
+	@! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(BUILD)/$(1)/4_place.log
+endef
+
+$(foreach level,rf_bank tarifa_rf,$(eval $(call flow_level,$(level))))
 
 $(BUILD)/tarifa_rf/2_floorplan.stamp: $(BANK_LEF) $(BANK_LIB_SS)
 
