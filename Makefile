@@ -57,6 +57,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/finish.mk
 -include tb/tb.mk
+include verify/verify.mk
 
 # SYNTHESIS
 synth: synth-rf_bank synth-tarifa_rf
