@@ -104,3 +104,6 @@ eqcheck-rf_bank: $(BUILD)/rf_bank/1_synth.v
 	status=0; cd $(EQCHECK_BANK_DIR) && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/result.txt 2>&1 || status=$$?; \
 	    grep -h "Verdict" eqcheck/result.txt || tail -5 eqcheck/result.txt; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck-rf_bank: failed with exit $$status"; exit 1; fi
+
+# CHECKS
+include tools/checks.mk
