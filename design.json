@@ -17,6 +17,7 @@
     "rtl/rf_dest_queue.sv",
     "rtl/rf_issue.sv",
     "rtl/rf_writeback.sv",
+    "rtl/rf_crossbar_merge.sv",
     "rtl/rf_crossbar.sv",
     "rtl/tarifa_rf.sv"
   ],

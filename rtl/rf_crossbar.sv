@@ -22,17 +22,43 @@ module rf_crossbar (
   output logic [127:0]      op_c_data
 );
 
+  // RECEIVE STAGE
+  // Each bank's port is registered at the top in the merge beside the bank,
+  // so the schedule that selects and loads the buses follows one cycle later.
+  logic            start_q;
+  logic [1:0]      count_q;
+  logic [2:0]      bus_on_q;
+  logic [2:0][2:0] bus_bank_q;
+  logic            bus_b_position_q;
+  logic [1:0]      bus_c_position_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= op_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_q <= op_count;
+    bus_on_q <= bus_on;
+    bus_bank_q <= bus_bank;
+    bus_b_position_q <= bus_b_position;
+    bus_c_position_q <= bus_c_position;
+  end
+
   // BEAT TICKS
-  // tick[0] is high in the cycles a+6+k+k*b in which the position 0 stream
-  // of the instruction is on its bank's op_data, tick[1] and tick[2] follow
-  // one and two cycles later.
+  // tick[0] is high in the cycles a+7+k+k*b in which the position 0 stream
+  // of the instruction is in its bank's receive register, tick[1] and
+  // tick[2] follow one and two cycles later.
   logic [2:0] tick;
   logic       tick_next;
   logic [2:0] beats_left;
   logic [1:0] gap;
   logic [1:0] count;
 
-  assign tick_next = op_start | ((beats_left != '0) & (gap == '0));
+  assign tick_next = start_q | ((beats_left != '0) & (gap == '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,10 +68,10 @@ module rf_crossbar (
       count <= 2'd1;
     end else begin
       tick <= {tick[1:0], tick_next};
-      if (op_start) begin
+      if (start_q) begin
         beats_left <= 3'd7;
-        gap <= op_count - 2'd1;
-        count <= op_count;
+        gap <= count_q - 2'd1;
+        count <= count_q;
       end else if (tick_next) begin
         beats_left <= beats_left - 3'd1;
         gap <= count - 2'd1;
@@ -64,10 +90,10 @@ module rf_crossbar (
   logic [2:0]      load_next;
 
   always_comb begin
-    if (op_start) begin
+    if (start_q) begin
       load_next[0] = 1'b1;
-      load_next[1] = ~bus_b_position;
-      load_next[2] = bus_c_position == 2'd0;
+      load_next[1] = ~bus_b_position_q;
+      load_next[2] = bus_c_position_q == 2'd0;
     end else begin
       load_next[0] = tick_next;
       load_next[1] = position_b ? tick[0] : tick_next;
@@ -87,27 +113,102 @@ module rf_crossbar (
       position_c <= '0;
     end else begin
       load <= load_next;
-      if (op_start) begin
+      if (start_q) begin
         for (int bus = 0; bus < 3; bus++) begin
-          select[bus] <= bus_on[bus] ? 8'd1 << bus_bank[bus] : 8'd0;
+          select[bus] <= bus_on_q[bus] ? 8'd1 << bus_bank_q[bus] : 8'd0;
         end
-        position_b <= bus_b_position;
-        position_c <= bus_c_position;
+        position_b <= bus_b_position_q;
+        position_c <= bus_c_position_q;
       end
     end
   end
 
-  // EAST REGISTERS
+  // ROW MERGES
+  // Each row's buses are merged bank by bank from west to east, so that a
+  // strip carries three partial buses and not every bank's port. The north
+  // row holds banks 7 to 4 and the south row banks 0 to 3, west to east.
+  logic [2:0][127:0] north_partial [5];
+  logic [2:0][127:0] south_partial [5];
+  logic [7:0][2:0]   bank_select;
   logic [2:0][127:0] picked;
 
+  assign north_partial[0] = '0;
+  assign south_partial[0] = '0;
+
   always_comb begin
-    picked = '0;
-    for (int bus = 0; bus < 3; bus++) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        picked[bus] = picked[bus] | (bank_data[bank] & {128{select[bus][bank]}});
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int bus = 0; bus < 3; bus++) begin
+        bank_select[bank][bus] = select[bus][bank];
       end
     end
   end
+
+  rf_crossbar_merge u_merge7 (
+    .clk        (clk),
+    .partial_in (north_partial[0]),
+    .bank_data  (bank_data[7]),
+    .select     (bank_select[7]),
+    .partial_out(north_partial[1])
+  );
+
+  rf_crossbar_merge u_merge6 (
+    .clk        (clk),
+    .partial_in (north_partial[1]),
+    .bank_data  (bank_data[6]),
+    .select     (bank_select[6]),
+    .partial_out(north_partial[2])
+  );
+
+  rf_crossbar_merge u_merge5 (
+    .clk        (clk),
+    .partial_in (north_partial[2]),
+    .bank_data  (bank_data[5]),
+    .select     (bank_select[5]),
+    .partial_out(north_partial[3])
+  );
+
+  rf_crossbar_merge u_merge4 (
+    .clk        (clk),
+    .partial_in (north_partial[3]),
+    .bank_data  (bank_data[4]),
+    .select     (bank_select[4]),
+    .partial_out(north_partial[4])
+  );
+
+  rf_crossbar_merge u_merge0 (
+    .clk        (clk),
+    .partial_in (south_partial[0]),
+    .bank_data  (bank_data[0]),
+    .select     (bank_select[0]),
+    .partial_out(south_partial[1])
+  );
+
+  rf_crossbar_merge u_merge1 (
+    .clk        (clk),
+    .partial_in (south_partial[1]),
+    .bank_data  (bank_data[1]),
+    .select     (bank_select[1]),
+    .partial_out(south_partial[2])
+  );
+
+  rf_crossbar_merge u_merge2 (
+    .clk        (clk),
+    .partial_in (south_partial[2]),
+    .bank_data  (bank_data[2]),
+    .select     (bank_select[2]),
+    .partial_out(south_partial[3])
+  );
+
+  rf_crossbar_merge u_merge3 (
+    .clk        (clk),
+    .partial_in (south_partial[3]),
+    .bank_data  (bank_data[3]),
+    .select     (bank_select[3]),
+    .partial_out(south_partial[4])
+  );
+
+  // EAST REGISTERS
+  assign picked = north_partial[4] | south_partial[4];
 
   always_ff @(posedge clk) begin
     if (load[0]) begin
@@ -149,7 +250,7 @@ module rf_crossbar (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      start_after_last_tick: assert (!op_start || beats_left == '0);
+      start_after_last_tick: assert (!start_q || beats_left == '0);
     end
   end
 
