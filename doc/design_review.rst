@@ -23,7 +23,7 @@ testbench (``+test=NAME``) unless another check is named.
        meet the last beat of the stretched stream. The delay also depended
        on the bank's slot phase.
      - serious
-     - First beat at 8 + 2(*k* − 1) in every phase, one beat every *k*
+     - First beat at 9 + 2(*k* − 1) in every phase, one beat every *k*
        cycles, next handshake 8, 18 or 26 cycles later.
      - run ``conflict`` (two- and three-way, with a uniform source and with
        one register named twice, each followed at once by a conflict-free
@@ -43,7 +43,7 @@ testbench (``+test=NAME``) unless another check is named.
        latency was not constant, and the count itself was not defined.
      - serious
      - Packets are accepted only in even cycles. Latency is counted from the
-       handshake cycle to the first ``op_valid`` cycle, 8 cycles.
+       handshake cycle to the first ``op_valid`` cycle, 9 cycles.
      - figures ``operand_latency_cycles`` and
        ``operand_latency_spread_cycles`` of run ``workload``, and the bench
        assertion on every conflict-free instruction of every run.

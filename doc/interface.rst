@@ -138,10 +138,10 @@ Operand beats
 An instruction accepted in cycle *a* with conflict degree *k* delivers eight
 beats. Beat *b* (0 to 7) is on the buses in cycle
 
-    *a* + 8 + 2(*k* − 1) + *k* · *b*
+    *a* + 9 + 2(*k* − 1) + *k* · *b*
 
 with ``op_valid`` high and ``op_beat`` = *b*. The operand latency is therefore
-8 cycles for every instruction without a bank conflict. Configuration packets
+9 cycles for every instruction without a bank conflict. Configuration packets
 give no beats. In every cycle in which no beat is due, ``op_valid`` is low and
 ``op_beat`` and the data buses carry no defined value.
 

@@ -38,8 +38,8 @@ destination queue            top      8 entries in issue order (warp, destinatio
                                       rotation, detection enable)
 write-back input             top      pin registers, tag from the queue head, broadcast to
                                       the banks, ``wb_error``
-crossbar                     top      three buses, each selecting one bank port per beat,
-                                      registered at the east edge
+crossbar                     top      a receive register and a row merge beside each bank,
+                                      three buses registered at the east edge
 reset and clock select       top      ``rf_sync``, reset pipeline, ``rf_clock_mux``
 command and write-back input bank     registered inputs at the inner edge
 uniform flags                bank     64 flags, one per warp register of the bank
@@ -80,23 +80,28 @@ Edge  Stage
 5     SRAM samples the address (a read slot)
 6     row in a row-buffer entry
 7     rotate into the bank's port register
-8     crossbar into the east output register, ``op_valid`` high
+8     port in the top's receive register, in the channel beside the bank
+9     row merges and east output register, ``op_valid`` high
 ===== ==========================================================
 
-The operand latency is 8 cycles, against the limit of 10. The two spare
-cycles are kept for the top's wires, should routing need a register stage in
-the command path or the crossbar.
+The operand latency is 9 cycles, against the limit of 10. The plan had 8,
+with two cycles kept for the top's wires. The first routed top showed that
+one is needed: with the port going straight from the bank to the east
+register, a west bank's beat crossed the die through four merges in one
+cycle and missed the clock by about 500 ps at placement, so each bank's port
+is now registered at the top beside the bank (run r04). One spare cycle is
+left.
 
 With *k* distinct sources in one bank, the bank reads the first rows of its
 streams in *k* consecutive read slots. The last stream's first row is read
-2(*k* − 1) cycles after the first, so the first beat leaves at 8 + 2(*k* − 1).
+2(*k* − 1) cycles after the first, so the first beat leaves at 9 + 2(*k* − 1).
 The bank then reads one row every two cycles, which is one row per stream every
 2*k* cycles, and each stream gives a beat every *k* cycles. The crossbar holds
 the earlier streams' beats until the last stream's beat arrives, so that all
 three buses carry beat *b* together.
 
 The stream lasts 7*k* cycles after its first beat, so the next instruction may
-be accepted 8 + 2(*k* − 1) + 7*k* − 8 + 1 = 9*k* − 1 cycles after the
+be accepted 9 + 2(*k* − 1) + 7*k* − 9 + 1 = 9*k* − 1 cycles after the
 handshake at the earliest, rounded up to an even cycle: 8, 18 and 26 cycles
 for *k* = 1, 2 and 3. The same spacing keeps the banks' read slots and ports
 free. For *k* = 3 followed by *k* = 3, the last read of the first instruction
@@ -278,9 +283,14 @@ Top
   are all for routing. At pitches of 36, 48 and 64 nm, 12 um gives 333, 250
   and 187 tracks, about 770 in all. A strip carries at most 384 wires, half
   of them.
+- Each bank's crossbar merge, with the receive register of its port, stands
+  in the vertical channel east of the bank, at the end of the strip that
+  carries the port. The merges of a row are chained west to east, so a strip
+  carries the port of one bank and the row's three partial buses. The
+  placement script holds each merge to its channel by instance name.
 - The west column holds the issue register, arbiter, configuration decode,
   destination queue, reset synchronizer and write-back input registers. The
-  east column holds the last select of the crossbar and the output registers.
+  east column holds the last merge of the two rows and the output registers.
 - ``iss_*`` and ``wb_*`` pins are on the west edge, ``op_*`` on the east edge.
 - The vertical channels and the side columns are narrower than 14 um, so the
   stock tap insertion leaves their rows bare. The floorplan script places a

@@ -28,7 +28,7 @@ RESET_WINDOW = 5
 # TIMING
 
 def beat_cycle(a, k, b):
-    return a + 8 + 2 * (k - 1) + k * b
+    return a + 9 + 2 * (k - 1) + k * b
 
 
 def lookup_cycle(a, p):

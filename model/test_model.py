@@ -5,7 +5,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from tarifa_rf_model import FULL_MASK, Pins, TarifaRfModel, conflict_degree  # noqa: E402
+from tarifa_rf_model import FULL_MASK, Pins, TarifaRfModel, beat_cycle, conflict_degree  # noqa: E402
 
 
 def lane_thread(b, j, q):
@@ -70,7 +70,7 @@ class Driver:
 
     def beats_of(self, a, count=8):
         found = []
-        n = a + 8
+        n = beat_cycle(a, 1, 0)
         while len(found) < count:
             while self.n <= n:
                 self.tick()
@@ -125,7 +125,7 @@ def test_beat_times_lanes_and_rotation():
     d.until(80)
     a = d.issue(iss_warp=3, iss_src_a=9, iss_src_b=1, iss_src_c=4, iss_src_en=0b011)
     beats = d.beats_of(a)
-    assert [n - a for n, _ in beats] == [8 + 2 + 2 * b for b in range(8)]
+    assert [n - a for n, _ in beats] == [9 + 2 + 2 * b for b in range(8)]
     for b, (_, out) in enumerate(beats):
         assert out.op_beat == b
         assert out.op_data[0] == [values[lane_thread(b, j, 2)] for j in range(4)]

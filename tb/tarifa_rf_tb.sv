@@ -5,7 +5,7 @@ module tarifa_rf_tb;
   localparam int          MAX_CYCLES  = 8192;
   localparam logic [31:0] MAGIC       = 32'h7A21F0E5;
   localparam int          MAX_REPORTS = 8;
-  localparam int          LATENCY     = 8;
+  localparam int          LATENCY     = 9;
 
   // one cycle of a run, inputs then expected outputs
   typedef struct packed {
@@ -203,7 +203,7 @@ module tarifa_rf_tb;
 
   first_beat: assert property (@(posedge bench_clk) disable iff (!settled)
                                $past(conflict_free_handshake, LATENCY) |-> op_valid && op_beat == 3'd0)
-    else fail("a conflict-free instruction's first beat is not 8 cycles after its handshake");
+    else fail($sformatf("a conflict-free instruction's first beat is not %0d cycles after its handshake", LATENCY));
 
   // RUN
 
