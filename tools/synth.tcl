@@ -22,6 +22,11 @@ set boxes {}
 foreach box $env(SYNTH_BLACKBOXES) {
     lappend boxes -blackbox $box
 }
+# Modules named here stay whole, so that the layout can find their cells
+# and place them as a group.
+if {$env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy {*}$env(SYNTH_KEEP_MODULES)
+}
 read_rtl -top $top {*}$boxes {*}$env(SYNTH_FILES)
 
 # Registers keep their RTL names and polarity, so that the sign-off check

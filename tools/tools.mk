@@ -25,14 +25,15 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 SYNTH_LIBS = $(TECH_LIB_SS_LVT) $(TECH_LIB_SS_RVT) $(TECH_LIB_SS_SLVT)
 SYNTH_INPUTS = tools/synth.tcl $(SIGNOFF_SDC_DIR)/sdc.tcl
 
-# $(call synth_level,LEVEL,RTL FILES,BLACK BOXES)
+# $(call synth_level,LEVEL,RTL FILES,BLACK BOXES,KEPT MODULES)
 define synth_level
 $(BUILD)/$(1)/1_synth.stamp: FORCE
-	$$(call content_stamp,$(2) constraints/$(1).func.sdc constraints/$(1).common.sdc $(SYNTH_INPUTS),$(GATESYN_VERSION) top=$(1) boxes=$(3) libs=$$(SYNTH_LIBS) $$(TECH_MACRO_LIBS) dont_use=$$(TECH_DONT_USE))
+	$$(call content_stamp,$(2) constraints/$(1).func.sdc constraints/$(1).common.sdc $(SYNTH_INPUTS),$(GATESYN_VERSION) top=$(1) boxes=$(3) kept=$(4) libs=$$(SYNTH_LIBS) $$(TECH_MACRO_LIBS) dont_use=$$(TECH_DONT_USE))
 
 $(BUILD)/$(1)/1_synth.v: export SYNTH_TOP = $(1)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_FILES = $(2)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_BLACKBOXES = $(3)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_KEEP_MODULES = $(4)
 $(BUILD)/$(1)/1_synth.v: export SYNTH_SDC = constraints/$(1).func.sdc
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp $(BUILD)/tech/tech.mk
 	@echo "synthesis of $(1)"
@@ -54,7 +55,7 @@ $(BUILD)/%/1_synth.v: export SYNTH_SDC_DIR = $(SIGNOFF_SDC_DIR)
 $(BUILD)/%/1_synth.v: export SYNTH_THREADS = $(THREADS)
 
 $(eval $(call synth_level,rf_bank,$(BANK_RTL),))
-$(eval $(call synth_level,tarifa_rf,$(TOP_RTL),rf_bank))
+$(eval $(call synth_level,tarifa_rf,$(TOP_RTL),rf_bank,rf_crossbar_merge))
 
 # EQUIVALENCE
 # eqcheck refuses paths through a symbolic link (build/ is one) and inputs in
