@@ -11,7 +11,10 @@ set min_strip 1.08                    ;# four rows above and below the SRAM bloc
 set macro_master fakeram7_256x32
 set macro_orient {{MY R0 MY R0} {MY R0 MY R0}}
 set macro_slots {{0 0} {0 1} {0 2} {0 3} {1 0} {1 1} {1 2} {1 3}}
-set macro_column_gaps {14.0 0.0 14.0} ;# at least
+# The back-to-back pair in the middle cannot abut on the site grid, and a
+# sliver between their obstructions is a router marker. Wide M4 needs
+# 0.072 um, so the pair is held 0.08 um apart (0.118 um after rounding).
+set macro_column_gaps {14.0 0.08 14.0} ;# at least
 set macro_row_gaps {1.0}              ;# at least
 set macro_gap_rounding up
 set macro_grid {0.054 2.16}           ;# site width, rows on the M4 pitch
@@ -56,3 +59,24 @@ set scan_async_ports {}               ;# rst_n is synchronous in the bank
 
 # CONSTRAINT CHECKS
 set check_setup_allowed {}
+
+# CLOCK TREE
+# The SRAMs are left out of the tree and fed beside its leaves afterwards.
+set cts_root_port clk
+set clock_ports {clk}
+set cts_detached_masters {fakeram7_256x32}
+set cts_macro_clock_pin clk
+set cts_cluster_size 24
+set cts_max_skew 25                   ;# ps, the tree's own
+set cts_max_slew 50                   ;# ps at register clock pins
+set cts_setup_margin 10
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set hold_margin 6                     ;# flat timing reads the bank up to 6 ps worse
+
+# ROUTING
+set groute_adjustments {M2-M6 0.25}
+set groute_setup_margin 5
+set route_layers {M2 M6}
+
+# CHANNEL GROUPS
+set channel_groups {}

@@ -69,3 +69,31 @@ set scan_async_ports {rst_n}
 # rst_n has no input delay, because it is asynchronous and bounded by a
 # maximum delay into the synchronizer's first stage instead.
 set check_setup_allowed {rst_n u_reset.u_sync.meta*/D}
+
+# CLOCK TREE
+# The banks stay on the tree, which balances their clock pins against the
+# insertion delay in their timing views.
+set cts_root_port clk
+set clock_ports {clk scan_clk}
+set cts_detached_masters {}
+set cts_macro_clock_pin clk
+set cts_cluster_size 24
+set cts_max_skew 30                   ;# ps, the tree's own
+set cts_max_slew 50                   ;# ps at register clock pins
+set cts_setup_margin 10
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set hold_margin 6
+
+# ROUTING
+set groute_adjustments {M2-M7 0.25}
+set groute_setup_margin 5
+set route_layers {M2 M7}
+
+# CHANNEL GROUPS
+# A bank's crossbar merge stands in the channel east of the bank, at the end
+# of the strip that carries the bank's port, so that each strip carries only
+# its row's three partial buses.
+set channel_groups {}
+foreach index {0 1 2 3 4 5 6 7} {
+  lappend channel_groups [list u_crossbar.u_merge$index u_bank$index]
+}

@@ -465,7 +465,9 @@ def build(platform_dir, out_dir):
               "", "# SET-UP FILES",
               f"TECH_TCL := {(out_dir / 'tech.tcl').resolve()}",
               f"TECH_RC_TCL := {(out_dir / 'rc.tcl').resolve()}",
-              f"TECH_TRACKS_TCL := {(out_dir / 'tracks.tcl').resolve()}"]
+              f"TECH_TRACKS_TCL := {(out_dir / 'tracks.tcl').resolve()}",
+              "", "# EXTRACTION",
+              f"TECH_RCX_RULES := {rules}"]
     changed += [write_if_changed(out_dir / "tech.mk", "\n".join(lines) + "\n")]
     return any(changed)
 

@@ -59,6 +59,40 @@ if {[flops_left_plain]} {
 global_connect
 report_utilization "scan flops in"
 
+# CHANNEL GROUPS
+# Each group's cells are held to the channel east of its macro, in the
+# macro's row, from the macro's east edge to the next macro or the core edge.
+foreach channel_group $channel_groups {
+  lassign $channel_group prefix macro_name
+  set macro [$block findInst $macro_name]
+  if {$macro == "NULL"} {
+    error "channel group $prefix: no macro $macro_name"
+  }
+  set box [$macro getBBox]
+  set east [[$block getCoreArea] xMax]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[[$other getMaster] isBlock] && [$other_box xMin] >= [$box xMax]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      set east [expr {min($east, [$other_box xMin])}]
+    }
+  }
+  set region [odb::dbRegion_create $block $prefix]
+  odb::dbBox_create $region [$box xMax] [$box yMin] $east [$box yMax]
+  set group [odb::dbGroup_create $region $prefix]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix/" [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "channel group $prefix has no cells"
+  }
+  puts [format "channel group %s: %d cells, %.2f to %.2f um" $prefix $members [um [$box xMax]] [um $east]]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -1,0 +1,188 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] post_place.tcl]
+
+read_corners [file join $results 4_place.odb]
+read_constraints
+set_dont_use $tech_dont_use
+set_routing_layers -signal $tech_signal_layers($design) -clock $tech_clock_layers($design)
+set chain_length [scan_trace]
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocked the SRAMs
+# well ahead of the registers. Their clock pins are cut off here and hung on
+# the register tree once it stands.
+set block [ord::get_db_block]
+set detached {}
+foreach master_name $cts_detached_masters {
+  foreach inst [instances_of $master_name] {
+    set iterm [$inst findITerm $cts_macro_clock_pin]
+    $iterm disconnect
+    lappend detached $iterm
+  }
+}
+puts "clock pins detached: [llength $detached]"
+
+# PORT BUFFERS
+# Every input that reaches anything but a buffer gets one buffer at the pin,
+# kept out of later repairs. A clock port that meets logic (the top's clock
+# select) gets the root buffer of the tree instead, which the tree builder
+# may still size.
+set buffered 0
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  set name [get_full_name $port]
+  set net [port_net $name]
+  set clock [expr {$name in $clock_ports}]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_tree_cell $inst]} {
+      continue
+    }
+    if {!$clock || !([is_register $inst] || [[$inst getMaster] isBlock]
+                     || [string match ICG* [[$inst getMaster] getName]])} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set label input_[regsub -all {\W} $name _]
+  if {$clock} {
+    insert_buffer -net [$net getName] -buffer_cell $tech_clock_root_buffer -buffer_name $label -net_name $label
+  } else {
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name $label -net_name $label]
+  }
+  incr buffered
+}
+puts "input buffers: $buffered"
+
+# CLOCK TREE
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $tech_clock_buffers -root_buf $tech_clock_root_buffer \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Each detached pin gets a buffer of its own beside the pin, fed from the net
+# that feeds the nearest leaf buffer of the ungated register tree, so that it
+# sees the same stages as the registers there. A leaf drives register clock
+# pins, not only clock gates or further buffers. The buffer is the strongest
+# clock buffer, because an SRAM clock pin loads it like 40 register pins.
+set leaves {}
+foreach net [ungated_clock_nets $cts_root_port] {
+  set driver [net_driver $net]
+  if {$driver == "" || ![is_tree_cell [$driver getInst]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend leaves [$driver getInst]
+      break
+    }
+  }
+}
+if {[llength $detached] && ![llength $leaves]} {
+  error "no leaf buffer on the register tree of $cts_root_port"
+}
+set index 0
+foreach iterm $detached {
+  lassign [iterm_centre $iterm] x y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest == "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set feed ""
+  foreach leaf_iterm [$nearest getITerms] {
+    if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] != "NULL"} {
+      set feed [$leaf_iterm getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tech_clock_root_buffer] "clkbuf_macro_[incr index]"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $feed
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $net
+    }
+  }
+  $iterm connect $net
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed beside [$nearest getName]"
+}
+global_connect
+
+# A gated clock with few sinks can be left without a tree, so its gate
+# drives the registers itself. Each such net gets one buffer.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver == "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set name [[$driver getInst] getName]
+    puts "gated clock of $name has no tree, buffered"
+    insert_buffer -net [$net getName] -buffer_cell [lindex $tech_clock_buffers 0] \
+      -buffer_name clkbuf_gate -net_name clknet_gate
+  }
+}
+
+# SCAN ENABLE
+# The functional constraints hold scan_en by case analysis, so repair leaves
+# its buffer tree alone, while shift mode and sign-off judge its slew. The
+# case is lifted for one repair of the limits.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+
+# PORT BUDGETS
+# The SDC is read again with the tree standing, so the port delays count from
+# the registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing "tree before repair" [file join $results 5_cts.tree.rpt]
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+estimate_parasitics -placement
+
+# The delay cells are barred everywhere else, so they are freed for the hold
+# repair alone.
+unset_dont_use $tech_hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $tech_dont_use
+detailed_placement
+check_placement
+global_connect
+if {[scan_trace] != $chain_length} {
+  error "the tree or repair changed the scan chain"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_utilization "after the tree"
+report_stage_timing "after the tree" [file join $results 5_cts.rpt]
+report_path_structure 20 [file join $results 5_cts.paths.rpt]
+
+save_stage 5_cts
