@@ -265,8 +265,10 @@ Bank partition
   register lie toward the outer (north) edge, and the write-back input,
   rotate-and-compare, row assembly, flags and command logic toward the inner
   (south) edge.
-- ``rd_*``, ``wb_*``, clock, reset and scan pins are on the inner edge.
-  ``op_data`` pins are on the outer edge.
+- ``rd_*``, ``wb_*``, clock, reset and scan pins are on the inner edge, east
+  of the first SRAM pair's pin channel, where they overflowed the channel's
+  mouth by one track at global route. ``op_data`` pins are on the outer half
+  of the east edge, facing the top's crossbar merge beside the bank.
 - Starting utilization is 54%, taken as synthesized cell area plus macro and
   tap area over core area at the floorplan. The outline follows from it and
   from the SRAM block's height.
@@ -279,18 +281,22 @@ Top
   the middle channel.
 - The middle channel carries the write-back broadcast and the commands east
   (about 170 wires for each bank's pins). The north and south strips carry
-  their row's bank ports east and hold no cells, so their M2, M4 and M6 tracks
-  are all for routing. At pitches of 36, 48 and 64 nm, 12 um gives 333, 250
-  and 187 tracks, about 770 in all. A strip carries at most 384 wires, half
-  of them.
+  their row's partial buses east. At pitches of 36, 48 and 64 nm, 12 um gives
+  333, 250 and 187 tracks, about 770 in all, and a strip carries 384 wires.
+  The banks' outer halos cut the strips' rows over the banks, so a strip
+  holds cells only where it meets a channel or column.
 - Each bank's crossbar merge, with the receive register of its port, stands
-  in the vertical channel east of the bank, at the end of the strip that
-  carries the port. The merges of a row are chained west to east, so a strip
-  carries the port of one bank and the row's three partial buses. The
-  placement script holds each merge to its channel by instance name.
+  where the channel east of the bank meets the strip on its outer edge. The
+  merges of a row are chained west to east, and the partial buses run
+  straight through them along the strip. The bank's port enters the merge
+  from the bank's east edge, so it never runs along the strip. The placement
+  script holds each merge to its corner by instance name.
+- The east column holds the merges of the two eastern banks beside their
+  ports, and the merge of the two rows with the output registers around the
+  middle channel. ``op_*`` pins lie on the middle 40% of the east edge,
+  facing the registers.
 - The west column holds the issue register, arbiter, configuration decode,
-  destination queue, reset synchronizer and write-back input registers. The
-  east column holds the last merge of the two rows and the output registers.
+  destination queue, reset synchronizer and write-back input registers.
 - ``iss_*`` and ``wb_*`` pins are on the west edge, ``op_*`` on the east edge.
 - The vertical channels and the side columns are narrower than 14 um, so the
   stock tap insertion leaves their rows bare. The floorplan script places a

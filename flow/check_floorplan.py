@@ -21,7 +21,7 @@ routing_layers = {"rf_bank": "M2-M6", "tarifa_rf": "M2-M7"}
 pin_sides = {
     "rf_bank": [
         (r"^(rd_|wb_|clk$|rst_n$|scan_)", "south"),
-        (r"^op_data", "north"),
+        (r"^op_data", "east"),
     ],
     "tarifa_rf": [
         (r"^(iss_|wb_)", "west"),

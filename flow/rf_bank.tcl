@@ -22,11 +22,12 @@ set macro_halo {1.0 1.0}              ;# rows cut around each SRAM, x and y
 
 # PINS
 # Commands, write-back and test enter at the inner (south) edge, with the
-# clock in its middle. The port leaves from the outer (north) edge.
+# clock in its middle. The port leaves from the outer half of the east edge,
+# toward the top's crossbar merge in the channel beside the bank.
 set pin_groups {
   {south M5 {clk} 0.495 0.505}
-  {south M5 {scan_in rd_* rst_n scan_en wb_* scan_out} 0.02 0.98}
-  {north M5 {op_data*} 0.02 0.98}
+  {south M5 {scan_in rd_* rst_n scan_en wb_* scan_out} 0.30 0.98}
+  {east M4 {op_data*} 0.52 0.98}
 }
 
 # TAPS
@@ -80,3 +81,4 @@ set route_layers {M2 M6}
 
 # CHANNEL GROUPS
 set channel_groups {}
+set column_groups {}

@@ -1,9 +1,10 @@
 # FLOORPLAN
-# The north and south strips lie between core and die, so they hold no rows
-# and no cells at all and keep M2 to M6 for the banks' operand ports.
-set core_margin {0.0 12.0}            ;# die to core, x and y, at most
+# The north and south strips lie in the core, but the banks' outer halos cut
+# their rows over the banks, so cells stand only where a strip meets a
+# channel or column, and the strips keep M2 to M6 for the partial buses.
+set core_margin {0.0 0.0}             ;# die to core, x and y
 set die_grid {0.432 0.54}
-set array_margins {12.0 12.0 0.0 0.0} ;# west and east columns, at most
+set array_margins {12.0 12.0 12.0 12.0} ;# columns and strips, at most
 
 # MACROS
 # Two rows of four banks, the north row as drawn and the south row mirrored,
@@ -18,6 +19,7 @@ set macro_row_gaps {12.0}             ;# at most
 set macro_gap_rounding down
 set macro_grid {0.432 0.54}           ;# site and M5 pitch, two rows
 set macro_halo {0.216 0.27}           ;# rails clear of the banks' edges
+set macro_outer_halo 12.0             ;# over the strip on the bank's outer edge
 
 # CLOCK
 # The clock select drives every bank's clock pin and stands at the crossing
@@ -30,7 +32,7 @@ set pin_groups {
   {west M4 {wb_*} 0.36 0.64}
   {west M4 {scan_out} 0.70 0.71}
   {south M5 {clk scan_clk} 0.495 0.505}
-  {east M4 {op_valid op_beat* op_a_data* op_b_data* op_c_data*} 0.02 0.98}
+  {east M4 {op_valid op_beat* op_a_data* op_b_data* op_c_data*} 0.30 0.70}
 }
 
 # TAPS
@@ -90,10 +92,22 @@ set groute_setup_margin 5
 set route_layers {M2 M7}
 
 # CHANNEL GROUPS
-# A bank's crossbar merge stands in the channel east of the bank, at the end
-# of the strip that carries the bank's port, so that each strip carries only
-# its row's three partial buses.
+# A bank's crossbar merge stands where the channel east of the bank meets
+# the strip on the bank's outer edge, and the row's partial buses run
+# straight through it along the strip. The bank's port leaves from the outer
+# half of its east edge and rises in the channel to the merge, so a strip
+# carries only the three partial buses. The eastern banks' merges stand in
+# the east column beside their ports and pass the row's buses on toward the
+# middle of the column.
 set channel_groups {}
-foreach index {0 1 2 3 4 5 6 7} {
-  lappend channel_groups [list u_crossbar.u_merge$index u_bank$index]
+foreach index {0 1 2 5 6 7} {
+  lappend channel_groups [list u_crossbar.u_merge$index u_bank$index corner]
 }
+foreach index {3 4} {
+  lappend channel_groups [list u_crossbar.u_merge$index u_bank$index beside]
+}
+
+# The output registers and the merge of the two rows in front of them stand
+# in the east column around the middle channel, and the operand pins face
+# them on the middle of the east edge.
+set column_groups {{u_crossbar.op_* u_bank3 72.0}}

@@ -92,7 +92,18 @@ proc place_macro_array {array_x array_y} {
       lassign $::macro_halo halo_x halo_y
       set hx [expr {round($halo_x * [dbu])}]
       set hy [expr {round($halo_y * [dbu])}]
-      odb::dbBox_create $inst $hx $hy $hx $hy
+      set south $hy
+      set north $hy
+      # The outer halo lies on the side away from the array's centre line.
+      if {[info exists ::macro_outer_halo]} {
+        set outer [expr {round($::macro_outer_halo * [dbu])}]
+        if {$row == 0} {
+          set south $outer
+        } else {
+          set north $outer
+        }
+      }
+      odb::dbBox_create $inst $hx $south $hx $north
     }
   }
 }

@@ -60,10 +60,12 @@ global_connect
 report_utilization "scan flops in"
 
 # CHANNEL GROUPS
-# Each group's cells are held to the channel east of its macro, in the
-# macro's row, from the macro's east edge to the next macro or the core edge.
+# Each group's cells are held east of its macro, from the macro's east edge
+# to the next macro or the core edge: where that channel meets the strip on
+# the macro's outer edge (corner), or beside the outer half of the macro
+# (beside).
 foreach channel_group $channel_groups {
-  lassign $channel_group prefix macro_name
+  lassign $channel_group prefix macro_name where
   set macro [$block findInst $macro_name]
   if {$macro == "NULL"} {
     error "channel group $prefix: no macro $macro_name"
@@ -77,8 +79,26 @@ foreach channel_group $channel_groups {
       set east [expr {min($east, [$other_box xMin])}]
     }
   }
+  set core [$block getCoreArea]
+  set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$where == "beside"} {
+    if {[$box yMin] >= $centre} {
+      set low $middle
+      set high [$box yMax]
+    } else {
+      set low [$box yMin]
+      set high $middle
+    }
+  } elseif {[$box yMin] >= $centre} {
+    set low [$box yMax]
+    set high [$core yMax]
+  } else {
+    set low [$core yMin]
+    set high [$box yMin]
+  }
   set region [odb::dbRegion_create $block $prefix]
-  odb::dbBox_create $region [$box xMax] [$box yMin] $east [$box yMax]
+  odb::dbBox_create $region [$box xMax] $low $east $high
   set group [odb::dbGroup_create $region $prefix]
   set members 0
   foreach inst [$block getInsts] {
@@ -90,7 +110,39 @@ foreach channel_group $channel_groups {
   if {$members == 0} {
     error "channel group $prefix has no cells"
   }
-  puts [format "channel group %s: %d cells, %.2f to %.2f um" $prefix $members [um [$box xMax]] [um $east]]
+  puts [format "channel group %s: %d cells, x %.2f to %.2f um, y %.2f to %.2f um" \
+    $prefix $members [um [$box xMax]] [um $east] [um $low] [um $high]]
+}
+
+# COLUMN GROUPS
+# Cells whose names match one of the patterns are held to the column east of
+# the given macro, over the given height centred on the middle channel.
+foreach column_group $column_groups {
+  lassign $column_group pattern macro_name height
+  set macro [$block findInst $macro_name]
+  if {$macro == "NULL"} {
+    error "column group $pattern: no macro $macro_name"
+  }
+  set core [$block getCoreArea]
+  set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+  set half [expr {round($height * [dbu] / 2)}]
+  set region [odb::dbRegion_create $block "column_[$macro getName]"]
+  odb::dbBox_create $region [[$macro getBBox] xMax] [expr {$centre - $half}] [$core xMax] [expr {$centre + $half}]
+  set group [odb::dbGroup_create $region "column_[$macro getName]"]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach member_pattern $pattern {
+      if {[string match $member_pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "column group $pattern has no cells"
+  }
+  puts [format "column group %s: %d cells, %.1f um high" $pattern $members $height]
 }
 
 # GLOBAL PLACEMENT

@@ -1,0 +1,101 @@
+# TIMING CHECKS OF THE ROUTED LEVELS
+# Flat timing across the hierarchy and the correlation of the technology
+# set-up with extraction. Both read the finished layouts as they stand and
+# build nothing, so a missing or stale input stops them.
+
+CHECK_DIR ?= $(BUILD)/check_scratch
+CHECK_STA ?= sta
+CHECK_OPENROAD ?= openroad
+CHECK_SRAM = fakeram7_256x32
+
+FLAT_SKEW_LIMIT ?= 100
+CORRELATION_PATHS ?= 500
+CORRELATION_CAP_LIMIT ?= 10
+CORRELATION_DELAY_LIMIT ?= 5
+CORRELATION_MARGIN_LIMIT ?= 20
+
+# $(call require_files,FILES)
+require_files = for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
+
+# $(call require_newer,NEWER,OLDER)
+require_newer = test ! $(2) -nt $(1) || { echo "$@: $(1) is older than $(2)"; exit 1; }
+
+# $(call require_routed,LEVEL)
+require_routed = grep -qx "finish from 7_route" $(BUILD)/$(1)/6_final.stamp \
+  || { echo "$@: $(BUILD)/$(1)/6_final is not finished from the routed database"; exit 1; }
+
+# FLAT TIMING
+# The top and every bank are read as netlists with their own extracted
+# wires. Setup is judged in the slow session, hold in the fast one, and the
+# spread of clock arrival at every register and SRAM in both.
+flat_libs.ss = $(TECH_LIB_SS) $(TECH_MACRO_LIBS)
+flat_libs.ff = $(TECH_LIB_FF) $(TECH_MACRO_LIBS)
+flat_netlists.rf_bank = $(BUILD)/rf_bank/6_final.v
+flat_netlists.tarifa_rf = $(BUILD)/rf_bank/6_final.v $(BUILD)/tarifa_rf/6_final.v
+flat_block.rf_bank =
+flat_block.tarifa_rf = rf_bank
+
+# $(call flat_inputs,LEVEL,CORNER)
+flat_inputs = $(flat_netlists.$(1)) $(BUILD)/$(1)/6_final.$(2).spef constraints/$(1).func.sdc \
+  $(if $(flat_block.$(1)),$(BUILD)/rf_bank/6_final.$(2).spef)
+
+# $(call flat_run,LEVEL,CORNER)
+define flat_run
+@$(call require_files,$(call flat_inputs,$(1),$(2)))
+@$(call require_routed,$(1))
+@$(call require_newer,$(BUILD)/$(1)/6_final.$(2).spef,$(BUILD)/$(1)/6_final.v)
+@$(call require_newer,$(BUILD)/rf_bank/6_final.$(2).spef,$(BUILD)/rf_bank/6_final.v)
+@mkdir -p $(CHECK_DIR)/flat
+@echo "flat timing of $(1) at $(2)"
+@status=0; FLAT_TOP=$(1) FLAT_CORNER=$(2) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+  FLAT_REPORT=$(CHECK_DIR)/flat/$(1).$(2).rpt LIB_FILES="$(flat_libs.$(2))" \
+  FLAT_NETLISTS="$(flat_netlists.$(1))" FLAT_SPEF=$(BUILD)/$(1)/6_final.$(2).spef \
+  FLAT_BLOCK=$(flat_block.$(1)) FLAT_BLOCK_SPEF=$(BUILD)/rf_bank/6_final.$(2).spef FLAT_SRAM=$(CHECK_SRAM) \
+  SDC_FILE=constraints/$(1).func.sdc \
+  $(CHECK_STA) -no_splash -threads $(THREADS) -exit $(FLOW_SCRIPTS)/flat_timing.tcl \
+  > $(CHECK_DIR)/flat/$(1).$(2).log 2>&1 || status=$$?; \
+  grep -E "^(flat timing|FLAT TIMING|Error)" $(CHECK_DIR)/flat/$(1).$(2).log || tail -n 20 $(CHECK_DIR)/flat/$(1).$(2).log; \
+  if [ $$status -ne 0 ] || ! grep -qx "FLAT TIMING PASS" $(CHECK_DIR)/flat/$(1).$(2).log; then \
+    echo "$@: failed at $(2) (exit $$status), see $(CHECK_DIR)/flat/$(1).$(2).rpt"; exit 1; fi
+endef
+
+.PHONY: flat-timing flat-timing-rf_bank flat-timing-tarifa_rf
+flat-timing: flat-timing-tarifa_rf
+
+flat-timing-rf_bank flat-timing-tarifa_rf: flat-timing-%: FORCE
+	$(call flat_run,$*,ss)
+	$(call flat_run,$*,ff)
+
+# CORRELATION
+# The set-up's layer values against extraction on the routed level, the
+# estimated against the extracted delay of the worst setup paths, and the
+# setup slack each stage predicted against the signed-off one. The signed-off
+# figure comes from `signoff run signoff/LEVEL.toml --only timing`, which
+# must be newer than the layout.
+correlation_inputs = $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.ss.spef $(BUILD)/$(1)/4_place.log \
+  $(BUILD)/$(1)/5_cts.rpt $(BUILD)/$(1)/6_groute.rpt $(BUILD)/$(1)/7_route.rpt \
+  $(BUILD)/signoff/$(1)/report.json $(route_lefs.$(1)) $(route_libs.$(1).SS)
+
+.PHONY: correlation correlation-rf_bank correlation-tarifa_rf
+correlation: correlation-rf_bank correlation-tarifa_rf
+
+correlation-rf_bank correlation-tarifa_rf: correlation-%: FORCE
+	@$(call require_files,$(call correlation_inputs,$*))
+	@$(call require_routed,$*)
+	@$(call require_newer,$(BUILD)/$*/6_final.ss.spef,$(BUILD)/$*/6_final.def)
+	@$(call require_newer,$(BUILD)/signoff/$*/report.json,$(BUILD)/$*/6_final.def)
+	@mkdir -p $(CHECK_DIR)/$*
+	@echo "correlation of $*"
+	@status=0; CHECK_LEVEL=$* CHECK_OUT=$(CHECK_DIR)/$* CHECK_PATHS=$(CORRELATION_PATHS) \
+	  CHECK_CAP_LIMIT=$(CORRELATION_CAP_LIMIT) CHECK_DELAY_LIMIT=$(CORRELATION_DELAY_LIMIT) \
+	  CHECK_MARGIN_LIMIT=$(CORRELATION_MARGIN_LIMIT) \
+	  LEF_FILES="$(route_lefs.$*)" LIB_FILES="$(route_libs.$*.SS)" \
+	  CHECK_DEF=$(BUILD)/$*/6_final.def CHECK_SPEF=$(BUILD)/$*/6_final.ss.spef SDC_FILE=constraints/$*.func.sdc \
+	  TECH_TCL=$(TECH_TCL) RC_TCL=$(TECH_RC_TCL) LEVEL_TCL=flow/$*.tcl CHECK_STAGE_DIR=$(BUILD)/$* \
+	  CHECK_SIGNOFF_REPORT=$(BUILD)/signoff/$*/report.json \
+	  $(CHECK_OPENROAD) -python -no_splash -exit $(FLOW_SCRIPTS)/correlation.py \
+	  > $(CHECK_DIR)/$*/correlation.log 2>&1 || status=$$?; \
+	  sed -n '/^correlation of/,$$p' $(CHECK_DIR)/$*/correlation.log | grep -v "^\[" || true; \
+	  if [ $$status -ne 0 ] || ! grep -qx "CORRELATION PASS" $(CHECK_DIR)/$*/correlation.log; then \
+	    grep -E "Error|CheckError" $(CHECK_DIR)/$*/correlation.log || true; \
+	    echo "$@: failed (exit $$status), see $(CHECK_DIR)/$*/correlation.log"; exit 1; fi

@@ -1,0 +1,438 @@
+import json
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+import numpy
+import odb
+from openroad import Design, Tech
+
+
+class CheckError(Exception):
+    pass
+
+
+def setting(name):
+    value = os.environ.get(name, "")
+    if value == "":
+        raise CheckError(f"{name} is not set")
+    return value
+
+
+def read_text(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"{path} does not exist")
+    return path.read_text()
+
+
+level = setting("CHECK_LEVEL")
+out_dir = Path(setting("CHECK_OUT"))
+out_dir.mkdir(parents=True, exist_ok=True)
+path_count = int(setting("CHECK_PATHS"))
+cap_limit = float(setting("CHECK_CAP_LIMIT"))
+delay_limit = float(setting("CHECK_DELAY_LIMIT"))
+margin_limit = float(setting("CHECK_MARGIN_LIMIT"))
+
+tech = Tech()
+design = Design(tech)
+
+
+# The interpreter hands back no error of its own, so each command runs
+# under catch and a failure is raised here.
+def tcl(command):
+    status = design.evalTclString(f"catch {{{command}}} ::check_result")
+    result = design.evalTclString("set ::check_result")
+    if status != "0":
+        raise CheckError(f"{command.split()[0]}: {result}")
+    return result
+
+
+def tcl_word(text):
+    if re.search(r"[{}\\]", text):
+        raise CheckError(f"cannot quote {text} for the timer")
+    return "{" + text + "}"
+
+
+def rst_table(header, rows):
+    cells = [header] + [[str(cell) for cell in row] for row in rows]
+    widths = [max(len(row[index]) for row in cells) for index in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in cells[1:]:
+        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def signed(value, digits=1):
+    return "n/a" if value is None else f"{value:+.{digits}f}".replace("-", "−")
+
+
+# DESIGN
+tcl("set_thread_count 4")
+for lef in setting("LEF_FILES").split():
+    tcl(f"read_lef {lef}")
+for lib in setting("LIB_FILES").split():
+    tcl(f"read_liberty {lib}")
+tcl(f"read_def {setting('CHECK_DEF')}")
+tcl(f"source {setting('TECH_TCL')}")
+tcl(f"source {setting('LEVEL_TCL')}")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+# SET-UP VALUES
+# rc.tcl is in the Liberty units, kilohm and fF per um. Resistance is taken
+# to ohm here, as the SPEF gives it.
+setup_r = {}
+setup_c = {}
+for line in read_text(setting("RC_TCL")).splitlines():
+    found = re.match(r"set_layer_rc -layer (\S+) -resistance (\S+)(?: -capacitance (\S+))?", line)
+    if not found:
+        continue
+    name, resistance, capacitance = found.groups()
+    setup_r[name] = float(resistance) * 1000.0
+    if capacitance is not None:
+        setup_c[name] = float(capacitance)
+
+low, high = tcl(f"set tech_signal_layers({level})").split("-")
+layer_names = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+checked_layers = layer_names[layer_names.index(low):layer_names.index(high) + 1]
+for name in checked_layers:
+    if name not in setup_c:
+        raise CheckError(f"the set-up gives no capacitance for {name}")
+
+
+# ROUTED WIRE
+# Length on each layer and vias on each cut of every routed net, from the
+# centre lines of the router's segments.
+def wire_lengths(wire):
+    lengths = {}
+    vias = {}
+    path_itr = odb.dbWirePathItr()
+    path_itr.begin(wire)
+    path = odb.dbWirePath()
+    while path_itr.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while path_itr.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                bottom = via.getBottomLayer().getName()
+                vias[bottom] = vias.get(bottom, 0) + 1
+            else:
+                name = shape.layer.getName()
+                dx, dy = box.getDX(), box.getDY()
+                lengths[name] = lengths.get(name, 0.0) + (max(dx, dy) - min(dx, dy)) / dbu
+    return lengths, vias
+
+
+routed = {}
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    lengths, vias = wire_lengths(wire)
+    if sum(lengths.values()) > 0:
+        routed[net.getName()] = (lengths, vias)
+if not routed:
+    raise CheckError(f"{setting('CHECK_DEF')} holds no routed net")
+
+
+# EXTRACTED NETS
+# Total capacitance from each net's header and the sum of its resistors,
+# which for a tree is the resistance of all its wire and vias.
+def read_spef(path):
+    name_map = {}
+    nets = {}
+    section = ""
+    current = None
+    cap_unit = res_unit = None
+    with open(path) as spef:
+        for line in spef:
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "*C_UNIT":
+                cap_unit = float(words[1]) * {"PF": 1e3, "FF": 1.0}[words[2].upper()]
+            elif key == "*R_UNIT":
+                res_unit = float(words[1]) * {"OHM": 1.0, "KOHM": 1e3}[words[2].upper()]
+            elif key == "*NAME_MAP":
+                section = "map"
+            elif key == "*D_NET":
+                name = name_map.get(words[1], words[1])
+                name = re.sub(r"\\(.)", r"\1", name)
+                current = [float(words[2]) * cap_unit, 0.0]
+                nets[name] = current
+                section = ""
+            elif key in ("*CONN", "*CAP"):
+                section = key
+            elif key == "*RES":
+                section = "res"
+            elif key == "*END":
+                section = ""
+                current = None
+            elif section == "map" and key.startswith("*") and len(words) == 2:
+                name_map[key] = words[1]
+            elif section == "res" and current is not None and len(words) == 4:
+                current[1] += float(words[3]) * res_unit
+    if cap_unit is None or res_unit is None:
+        raise CheckError(f"{path} gives no capacitance or resistance unit")
+    return nets
+
+
+extracted = read_spef(setting("CHECK_SPEF"))
+matched = [name for name in routed if name in extracted]
+unmatched = [name for name in routed if name not in extracted]
+if unmatched:
+    raise CheckError(f"{len(unmatched)} routed nets are missing from the SPEF, first {unmatched[0]}")
+
+
+# PER-LAYER CAPACITANCE
+# Every net is estimated with the set-up's values from its routed length on
+# each layer. Nets are grouped by the layer that holds most of their wire,
+# and each group's summed estimate is set against its summed extraction.
+# A least-squares fit of all layers at once moved M2 by 18% when via
+# capacitance was added to it, so the groups are what is judged.
+dominant_share = 0.8
+minimum_group_wire = 100.0
+wire_layers = sorted({name for lengths, _ in routed.values() for name in lengths}, key=layer_names.index)
+cuts = sorted({name for _, vias in routed.values() for name in vias}, key=layer_names.index)
+lengths_matrix = numpy.array([[routed[name][0].get(layer, 0.0) for layer in wire_layers] for name in matched])
+vias_matrix = numpy.array([[routed[name][1].get(cut, 0) for cut in cuts] for name in matched], dtype=float)
+net_length = lengths_matrix.sum(axis=1)
+cap_vector = numpy.array([extracted[name][0] for name in matched])
+cap_estimate = lengths_matrix @ numpy.array([setup_c.get(layer, math.nan) for layer in wire_layers])
+
+# Resistance is shown beside it from a least-squares fit with one value for
+# each via cut, which the resistors of a net add up to.
+res_vector = numpy.array([extracted[name][1] for name in matched])
+res_fit, _, _, _ = numpy.linalg.lstsq(numpy.hstack([lengths_matrix, vias_matrix]), res_vector, rcond=None)
+
+layer_rows = []
+for index, name in enumerate(wire_layers):
+    group = (lengths_matrix[:, index] >= dominant_share * net_length) & (net_length > 0)
+    row = {"layer": name, "length_um": float(lengths_matrix[:, index].sum()), "checked": name in checked_layers,
+           "group_nets": int(group.sum()), "group_wire_um": float(net_length[group].sum()),
+           "fit_r_ohm_per_um": float(res_fit[index])}
+    if name in setup_c and row["group_wire_um"] >= minimum_group_wire:
+        error = float(cap_estimate[group].sum() / cap_vector[group].sum() - 1.0)
+        row["setup_c_ff_per_um"] = setup_c[name]
+        row["c_error_pct"] = 100.0 * error
+        row["proposed_c_ff_per_um"] = setup_c[name] / (1.0 + error)
+    if name in setup_r:
+        row["setup_r_ohm_per_um"] = setup_r[name]
+        row["r_error_pct"] = 100.0 * (setup_r[name] / res_fit[index] - 1.0)
+    layer_rows.append(row)
+via_rows = [{"bottom": name, "count": int(vias_matrix[:, index].sum()),
+             "fit_r_ohm": float(res_fit[len(wire_layers) + index])} for index, name in enumerate(cuts)]
+
+layer_faults = []
+for name in checked_layers:
+    row = next((row for row in layer_rows if row["layer"] == name), None)
+    if row is None or "c_error_pct" not in row:
+        layer_faults.append(f"{name} has under {minimum_group_wire:g} um in nets that run mostly on it,"
+                            " and is not measured")
+    elif abs(row["c_error_pct"]) > cap_limit:
+        layer_faults.append(f"{name} capacitance {row['c_error_pct']:+.1f}% (set-up {row['setup_c_ff_per_um']:.4g},"
+                            f" extraction fits {row['proposed_c_ff_per_um']:.4g} fF/um)")
+total_error = 100.0 * (cap_estimate.sum() / cap_vector.sum() - 1.0)
+
+
+def optional(row, key, digits):
+    return f"{row[key]:.{digits}f}" if key in row else "n/a"
+
+
+layer_table = rst_table(
+    ["Layer", "Wire (um)", "Nets", "Set-up C", "C error", "Fitting C", "Set-up R", "Extracted R", "R error"],
+    [[row["layer"], f"{row['length_um']:,.0f}", row["group_nets"], optional(row, "setup_c_ff_per_um", 4),
+      signed(row.get("c_error_pct")) + "%" if "c_error_pct" in row else "n/a",
+      optional(row, "proposed_c_ff_per_um", 4), optional(row, "setup_r_ohm_per_um", 1),
+      f"{row['fit_r_ohm_per_um']:.1f}", signed(row.get("r_error_pct")) + "%" if "r_error_pct" in row else "n/a"]
+     for row in layer_rows])
+print(f"correlation of {level}: {len(matched)} nets, set-up capacitance of all wire {signed(total_error)}%")
+print(layer_table)
+
+
+# PATH TIMING
+# One reading of the constraints serves all three parasitic sets, so the
+# port budgets keep the same reference register throughout.
+def read_paths(file):
+    text = read_text(file)
+    if not text.strip():
+        return []
+    checks = json.loads(text)["checks"]
+    paths = []
+    for check in checks:
+        clock_path = check.get("source_clock_path") or [{"arrival": 0.0}]
+        paths.append({"start": check["startpoint"], "end": check["endpoint"], "type": check["type"],
+                      "arrival": check["data_arrival_time"] * 1e12, "launch": clock_path[-1]["arrival"] * 1e12,
+                      "slack": check["slack"] * 1e12})
+    return paths
+
+
+def path_options(path):
+    options = []
+    for key, flag in (("start", "-through"), ("end", "-to")):
+        name = path[key]
+        if tcl(f"llength [get_ports -quiet {tcl_word(name)}]") == "1":
+            kind = "get_ports"
+            if key == "start":
+                flag = "-from"
+        else:
+            kind = "get_pins"
+        options.append(f"{flag} [{kind} {tcl_word(name)}]")
+    return " ".join(options)
+
+
+def retime(paths, label):
+    file = out_dir / "path.json"
+    for path in paths:
+        file.unlink(missing_ok=True)
+        tcl(f"report_checks -path_delay max {path['options']} -format json > {file}")
+        found = read_paths(file)
+        if len(found) != 1:
+            raise CheckError(f"{label}: {len(found)} paths from {path['start']} to {path['end']}")
+        path[label] = found[0]["arrival"]
+        path[label + "_launch"] = found[0]["launch"]
+
+
+tcl(f"read_spef {setting('CHECK_SPEF')}")
+tcl("set ::clock_tree_built 1")
+tcl(f"read_sdc {setting('SDC_FILE')}")
+tcl("set_propagated_clock [all_clocks]")
+
+worst_file = out_dir / "worst_paths.json"
+worst_file.unlink(missing_ok=True)
+tcl(f"report_checks -path_delay max -group_path_count {path_count} -endpoint_path_count 1 -format json > {worst_file}")
+paths = sorted(read_paths(worst_file), key=lambda path: path["slack"])[:path_count]
+if len(paths) < path_count:
+    raise CheckError(f"the timer gave {len(paths)} setup paths, {path_count} wanted")
+for path in paths:
+    path["options"] = path_options(path)
+    path["extracted"] = path["arrival"]
+    path["extracted_launch"] = path["launch"]
+timer_wns = float(tcl("worst_slack -max"))
+
+# Global route with the stage's layers and adjustments. The router passes
+# over nets that are routed already, so the wires are dropped from the
+# database in memory first. Congestion is let through, because these routes
+# serve the estimate alone.
+block.destroyNetWires()
+tcl(f"source {setting('RC_TCL')}")
+tcl(f"set_routing_layers -signal $tech_signal_layers({level}) -clock $tech_clock_layers({level})")
+tcl("foreach {layers share} $groute_adjustments { set_global_routing_layer_adjustment $layers $share }")
+tcl("global_route -allow_congestion")
+tcl("estimate_parasitics -global_routing")
+retime(paths, "global_routing")
+tcl("estimate_parasitics -placement")
+retime(paths, "placement")
+
+delay_rows = []
+delay_faults = []
+for label in ("global_routing", "placement"):
+    errors = [100.0 * (path[label] / path["extracted"] - 1.0) for path in paths]
+    worst = max(range(len(paths)), key=lambda index: abs(errors[index]))
+    row = {"estimate": label, "paths": len(paths), "mean_error_pct": sum(errors) / len(errors),
+           "mean_abs_error_pct": sum(abs(error) for error in errors) / len(errors),
+           "worst_error_pct": errors[worst], "worst_path": f"{paths[worst]['start']} -> {paths[worst]['end']}",
+           "worst_extracted_ps": paths[worst]["extracted"], "worst_estimate_ps": paths[worst][label],
+           "over_limit": sum(abs(error) > delay_limit for error in errors),
+           "mean_launch_shift_ps": sum(path[label + "_launch"] - path["extracted_launch"] for path in paths) / len(paths),
+           "mean_data_error_pct": 100.0 * (sum(path[label] - path[label + "_launch"] for path in paths)
+                                           / sum(path["extracted"] - path["extracted_launch"] for path in paths) - 1.0)}
+    delay_rows.append(row)
+    if abs(row["worst_error_pct"]) > delay_limit:
+        delay_faults.append(f"{label} estimate misses a path by {row['worst_error_pct']:+.1f}% ({row['worst_path']})")
+
+with open(out_dir / "paths.tsv", "w") as table:
+    table.write("slack\textracted\tglobal_routing\tplacement\tlaunch_extracted\tlaunch_global_routing\t"
+                "launch_placement\tstartpoint\tendpoint\n")
+    for path in paths:
+        table.write(f"{path['slack']:.1f}\t{path['extracted']:.1f}\t{path['global_routing']:.1f}\t"
+                    f"{path['placement']:.1f}\t{path['extracted_launch']:.1f}\t{path['global_routing_launch']:.1f}\t"
+                    f"{path['placement_launch']:.1f}\t{path['start']}\t{path['end']}\n")
+
+
+delay_table = rst_table(
+    ["Estimate", "Paths", "Mean error", "Worst error", f"Over {delay_limit:g}%", "Launch clock (ps)",
+     "Data path", "Worst path (extracted, estimated ps)"],
+    [[row["estimate"], row["paths"], signed(row["mean_error_pct"], 2) + "%", signed(row["worst_error_pct"], 2) + "%",
+      row["over_limit"], signed(row["mean_launch_shift_ps"]), signed(row["mean_data_error_pct"], 2) + "%",
+      f"{row['worst_path']} ({row['worst_extracted_ps']:.1f}, {row['worst_estimate_ps']:.1f})"] for row in delay_rows])
+print(delay_table)
+
+
+# STAGE MARGINS
+# Predicted setup WNS of each stage against the signed-off one.
+def first_number(file, pattern):
+    found = re.search(pattern, read_text(file), re.MULTILINE)
+    if not found:
+        raise CheckError(f"{file} has no line matching {pattern}")
+    return float(found.group(1))
+
+
+stage_dir = Path(setting("CHECK_STAGE_DIR"))
+stages = [
+    ("placement", first_number(stage_dir / "4_place.log", r"worst slack (-?[0-9.]+), total negative slack"),
+     "setup_margin"),
+    ("clock tree", first_number(stage_dir / "5_cts.rpt", r"^after the tree: setup ss (-?[0-9.]+)"), "cts_setup_margin"),
+    ("global route", first_number(stage_dir / "6_groute.rpt", r"^global route: setup ss (-?[0-9.]+)"),
+     "groute_setup_margin"),
+    ("detailed route", first_number(stage_dir / "7_route.rpt", r"^detailed route[a-z ]*: setup ss (-?[0-9.]+)"), ""),
+]
+
+report = json.loads(read_text(setting("CHECK_SIGNOFF_REPORT")))
+figures = report.get("figures", {})
+signoff_keys = sorted(key for key in figures if re.fullmatch(r"setup_slack_func_ss.*_ns", key, re.IGNORECASE))
+if not signoff_keys:
+    signoff_keys = [key for key in ("setup_slack_ns",) if key in figures]
+if not signoff_keys or figures[signoff_keys[0]] is None:
+    raise CheckError(f"{setting('CHECK_SIGNOFF_REPORT')} has no setup slack figure")
+signoff_key = signoff_keys[0]
+signoff_wns = float(figures[signoff_key]) * 1000.0
+if report.get("top") != level:
+    raise CheckError(f"{setting('CHECK_SIGNOFF_REPORT')} is a report of {report.get('top')}")
+
+stage_rows = []
+for name, predicted, variable in stages:
+    margin = float(tcl(f"set {variable}")) if variable else None
+    stage_rows.append({"stage": name, "predicted_wns_ps": predicted, "over_prediction_ps": predicted - signoff_wns,
+                       "needed_margin_ps": max(0.0, math.ceil(predicted - signoff_wns)), "flow_margin_ps": margin})
+groute_gap = stages[2][1] - signoff_wns
+margin_faults = []
+if groute_gap > margin_limit:
+    margin_faults.append(f"signed-off WNS {signoff_wns:.1f} ps lies {groute_gap:.1f} ps below the global-route"
+                         f" prediction ({margin_limit:g} ps allowed)")
+
+
+stage_table = rst_table(
+    ["Stage", "Predicted WNS (ps)", "Over sign-off (ps)", "Margin needed (ps)", "Flow margin (ps)"],
+    [[row["stage"], f"{row['predicted_wns_ps']:.1f}", signed(row["over_prediction_ps"]),
+      f"{row['needed_margin_ps']:.0f}", "n/a" if row["flow_margin_ps"] is None else f"{row['flow_margin_ps']:g}"]
+     for row in stage_rows] + [["extracted, this timer", f"{timer_wns:.1f}", signed(timer_wns - signoff_wns), "", ""],
+                               ["sign-off", f"{signoff_wns:.1f}", "", "", ""]])
+print(stage_table)
+
+
+# RESULTS
+results = {"level": level, "def": setting("CHECK_DEF"), "spef": setting("CHECK_SPEF"),
+           "nets": len(matched), "total_c_error_pct": total_error, "layers": layer_rows, "vias": via_rows,
+           "paths": delay_rows, "timer_wns_extracted_ps": timer_wns,
+           "signoff_figure": signoff_key, "signoff_wns_ps": signoff_wns, "stages": stage_rows,
+           "faults": layer_faults + delay_faults + margin_faults}
+(out_dir / "correlation.json").write_text(json.dumps(results, indent=1) + "\n")
+(out_dir / "correlation.rst").write_text("\n\n".join([layer_table, delay_table, stage_table]) + "\n")
+
+if results["faults"]:
+    for fault in results["faults"]:
+        print(f"CORRELATION FAIL: {fault}")
+    sys.exit(1)
+print("CORRELATION PASS")
+sys.exit(0)
