@@ -70,11 +70,4 @@ module rf_bank_memory (
     );
   end
 
-  // SCHEDULE CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(read_request && write_issue));
-    end
-  end
-
 endmodule

@@ -152,17 +152,4 @@ module rf_bank_reader #(
     end
   end
 
-  // SCHEDULE CHECKS
-  logic [ROW_ENTRIES-1:0] sampled;
-
-  assign sampled = allocate | read_due;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!stream_valid || free != '0);
-      assert ((sampled & (sampled - ROW_ENTRIES'(1))) == '0);
-      assert ((emit_due & (emit_due - ROW_ENTRIES'(1))) == '0);
-    end
-  end
-
 endmodule

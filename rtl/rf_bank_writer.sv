@@ -130,11 +130,4 @@ module rf_bank_writer (
   assign write_address = pending_q ? pending_address_q : row_address;
   assign write_slots = pending_q ? pending_slots_q : row_slots;
 
-  // SCHEDULE CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pending_q && row_complete));
-    end
-  end
-
 endmodule

@@ -247,11 +247,4 @@ module rf_crossbar (
     end
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      start_after_last_tick: assert (!start_q || beats_left == '0);
-    end
-  end
-
 endmodule

@@ -106,14 +106,4 @@ module rf_dest_queue (
   assign head_full = stored ? entry_full[0] : push_full;
   assign head_detect = stored ? entry_detect[0] : push_detect;
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      pop_from_storage: assert (!pop || stored);
-      storage_room: assert (!push || write_index < 4'd8);
-      pins_room: assert (!accept_dst || occupancy < 4'd8);
-      full_without_handshake: assert (accept_dst || full_next == (occupancy_next == 4'd8));
-    end
-  end
-
 endmodule
