@@ -57,6 +57,28 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
 }
 puts "input buffers: $buffered"
 
+# OUTPUT BUFFERS
+# An output that a register drives straight, such as the end of the scan
+# chain, gets a buffer of its own between the logic and the pin.
+set buffered 0
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  set name [get_full_name $port]
+  set net [port_net $name]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set label output_[regsub -all {\W} $name _]
+  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name $label -net_name $label]
+  incr buffered
+}
+puts "output buffers: $buffered"
+
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tech_clock_buffers -root_buf $tech_clock_root_buffer \
