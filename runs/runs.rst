@@ -79,3 +79,33 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - n/m
      - n/m
      - 84,211 (391.8 x 214.9)
+   * - r04
+     - 3deaf57
+     - tarifa_rf
+     - global route (overflow)
+     - +89.9
+     - 0
+     - n/m
+     - 69,297 edges
+     - n/m
+     - 84,208 (391.8 x 214.9)
+   * - r05
+     - 3deaf57
+     - tarifa_rf
+     - global route (overflow)
+     - +63.3 after tree
+     - 0
+     - +11.7 (FF)
+     - 3,778 edges
+     - n/m
+     - 84,208 (391.8 x 214.9)
+   * - r06
+     - 802ec07
+     - rf_bank
+     - sign-off (OPEN: mutants)
+     - +139.5
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
