@@ -88,7 +88,7 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - n/m
      - 69,297 edges
      - n/m
-     - 84,208 (391.8 x 214.9)
+     - 84,211 (391.8 x 214.9)
    * - r05
      - 3deaf57
      - tarifa_rf
@@ -98,7 +98,7 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - +11.7 (FF)
      - 3,778 edges
      - n/m
-     - 84,208 (391.8 x 214.9)
+     - 84,211 (391.8 x 214.9)
    * - r06
      - 802ec07
      - rf_bank
