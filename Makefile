@@ -58,6 +58,7 @@ include tools/tools.mk
 -include flow/finish.mk
 -include tb/tb.mk
 include verify/verify.mk
+-include flow/check.mk
 
 # SYNTHESIS
 synth: synth-rf_bank synth-tarifa_rf
@@ -85,3 +86,27 @@ ci:
 	$(MAKE) reset-x scan-shift-rf_bank scan-shift-tarifa_rf
 	$(SIGNOFF) run signoff/rf_bank.toml --early $(BUILD)/rf_bank/4_place.def
 	$(SIGNOFF) run signoff/tarifa_rf.toml --early $(BUILD)/tarifa_rf/1_synth.v
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, bank
+# first, and the project's own checks. Every step runs even when an earlier
+# one fails, so that one call lists all the misses; the target fails if any
+# step did.
+SIGNOFF_STEPS = \
+  "$(MAKE) views-rf_bank build/rf_bank/6_final.gds" \
+  "$(SIGNOFF) run signoff/rf_bank.toml" \
+  "$(MAKE) build/tarifa_rf/6_final.gds" \
+  "$(SIGNOFF) run signoff/tarifa_rf.toml" \
+  "$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf" \
+  "$(PYTHON) flow/check_vt_share.py $(BUILD)/rf_bank/6_final.def $(BUILD)/tarifa_rf/6_final.def" \
+  "$(MAKE) reset-x reset-x-netlist" \
+  "$(MAKE) scan-shift SCAN_BANK_NETLIST=$(BUILD)/rf_bank/6_final.v SCAN_TOP_NETLIST=$(BUILD)/tarifa_rf/6_final.v" \
+  "$(MAKE) flat-timing correlation"
+
+.PHONY: signoff
+signoff:
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if ! bash -c "$$step"; then echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "make signoff: $$failed failed steps"; test $$failed -eq 0
