@@ -195,21 +195,22 @@ full-size RTL give far fewer in the banks:
 ============== ============ ============= ============== ===========
 Level          Estimate     Synthesized   Placed         Flip-flops
 ============== ============ ============= ============== ===========
-``rf_bank``    20,000       5,939         6,261          2,066
-``tarifa_rf``  14,000       6,224         14,065         1,388
-whole design   174,000      53,736        64,153         17,916
+``rf_bank``    20,000       5,939         6,243          2,066
+``tarifa_rf``  14,000       9,641         12,613         2,430
+whole design   174,000      57,153        62,557         18,958
 ============== ============ ============= ============== ===========
 
-Placed counts leave out taps. At the top 7,841 of the placed cells are
-buffers on the wires that cross the die. Figures are from the synthesis and
-placement runs recorded in the run records of the first placement.
+Placed counts leave out taps. At the top 2,698 of the placed cells are
+buffers on the wires that cross the die, and 1,024 of its flip-flops are the
+crossbar's receive registers (run r04). Figures are from the synthesis and
+placement of commit 802ec07.
 
 ``ROW_ENTRIES`` moves the bank's size most, by about 256 flip-flops and 256
 select cells for each entry, so even 7 entries would leave a bank near
 7,000 cells. The bank is small because its storage is in the SRAMs and each
 of its datapaths is a register stage with one select or compare in front.
 The planned size is therefore corrected to about 6,000 cells for each bank as
-synthesized and about 54,000 for the design. Nothing is added to reach the
+synthesized and about 57,000 for the design. Nothing is added to reach the
 estimate.
 
 Outlines
