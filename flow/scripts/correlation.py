@@ -198,8 +198,8 @@ if unmatched:
 # Every net is estimated with the set-up's values from its routed length on
 # each layer. Nets are grouped by the layer that holds most of their wire,
 # and each group's summed estimate is set against its summed extraction.
-# A least-squares fit of all layers at once moved M2 by 18% when via
-# capacitance was added to it, so the groups are what is judged.
+# A least-squares fit of all layers at once moved M2 by 10 to 18 points
+# when via capacitance was added to it, so the groups are what is judged.
 dominant_share = 0.8
 minimum_group_wire = 100.0
 wire_layers = sorted({name for lengths, _ in routed.values() for name in lengths}, key=layer_names.index)

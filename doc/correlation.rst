@@ -1,0 +1,260 @@
+Tarifa-RF timing correlation
+============================
+
+The layout flow times each stage on estimated wires: Steiner trees with the
+technology set-up's averaged layer values at placement and after the clock
+tree, and the global routes with its per-layer values at global route. The
+sign-off command then times each level on its own, with the top reading the
+banks through their timing views. Two questions are left open by that
+arrangement, and this note answers them with checks of our own:
+
+- whether the clock and the paths still meet when the top and all eight banks
+  are timed as one flat netlist with their extracted wires, and
+- how far the estimates before detailed routing sit from extraction and from
+  the signed-off slack, which decides the margins that the stages must keep.
+
+Targets
+-------
+
+========================================================== =================
+Target                                                     Limit
+========================================================== =================
+clock skew across the hierarchy, flat, at SS and FF        at most 100 ps
+setup WNS, flat, at SS                                     at least 0
+hold WNS, flat, at FF                                      at least 0
+set-up capacitance per layer against extraction, M2 to M7  within 10%
+estimated arrival on the 500 worst setup paths             within 5%
+signed-off setup WNS below the global-route prediction     at most 20 ps
+========================================================== =================
+
+Flat timing
+-----------
+
+We read the bank's final netlist and the top's, link the top, and read the
+top's SPEF and the bank's SPEF once for each ``u_bankN`` with
+``read_spef -path``. The top's functional constraints follow, with the clock
+propagated. Each corner runs in a session of its own with that corner's
+Liberty: setup is judged at SS and hold at FF.
+
+The skew across the hierarchy is the spread of the late clock arrival over
+every register clock pin of the top and of all banks and every SRAM clock
+pin, latest minus earliest. Clock gates are not sinks and are left out. The
+report also gives ``report_clock_skew``, but that figure is not judged: it
+takes the worst launch and capture pair of any check, clock gating included,
+and adds the uncertainty. On the bank alone it reads 170 ps, because the
+target of a gating check is the clock gate's own input, 63 ps into the tree.
+
+The check stops when a driver of a load has no parasitics, when a sink has no
+clock arrival, and when the top is not finished from the routed database.
+Note that the top's port budgets are taken from the mean clock arrival,
+which in the flat netlist counts the banks' registers too, so the port paths
+of a flat run are not those of the top's own sign-off.
+
+Correlation
+-----------
+
+The correlation runs on a routed level's final DEF and SS SPEF.
+
+Per-layer capacitance
+~~~~~~~~~~~~~~~~~~~~~
+
+- The routed length of every net on every layer is read from the router's
+  segments, centre line to centre line.
+- Each net's estimate is its length on each layer times the set-up's
+  capacitance of that layer. Pin capacitance is left out on both sides, since
+  the SPEF carries none and it would only dilute the error.
+- Nets are grouped by the layer that holds at least 80% of their wire. A
+  layer's error is the group's summed estimate over its summed extraction,
+  minus one. A layer of the level's signal range whose group has less than
+  100 um of wire is not measured, and fails.
+- We first fitted all layers at once by least squares. The fit moved M2 by 10
+  to 18 points when a capacitance per via was added, in the two layouts
+  below, so the groups are what is judged.
+- Resistance is reported beside it and not judged: a least-squares fit of the
+  sum of each net's resistors against its length per layer and its vias per
+  cut. The via values come out within 1% of the set-up's (17.0 to 17.1 ohm
+  for V1 to V3 against 17.2, 11.7 ohm for V4 and V5 against 11.8), which we
+  take as a sign that the fit is sound.
+
+Path delay
+~~~~~~~~~~
+
+The 500 worst setup paths, one per endpoint, are taken with the extracted
+wires. The same paths are then timed twice more in the same session: on
+global routes made with the stage's layers and adjustments, and on the
+placement estimate. The constraints are read once, so the port budgets keep
+one reference register throughout. The error of a path is its estimated
+arrival at the endpoint over the extracted one, minus one, and the launch
+clock's share is shown apart.
+
+Note that the global routes are made by OpenROAD's router in the check, not
+read from the stage: the router's own output cannot be read back for an
+estimate. The two differ in layer assignment, and both differ from the
+detailed routes in length (see the results).
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage's predicted setup WNS at SS is read from its report: placement
+from ``4_place.log``, the tree from ``5_cts.rpt``, global and detailed route
+from ``6_groute.rpt`` and ``7_route.rpt``. The signed-off WNS is the
+``setup_slack_func_SS_ns`` figure of ``signoff run signoff/LEVEL.toml --only
+timing``, which must be newer than the layout. The margin that a stage must
+keep is what it predicts above the signed-off WNS, so that a stage that
+repairs to its margin lands at 0 or better at sign-off.
+
+Results
+-------
+
+``rf_bank``
+~~~~~~~~~~~
+
+Every figure below is from the bank's layout of run r06 (commit 802ec07):
+the checks from ``make flat-timing-rf_bank`` and ``make
+correlation-rf_bank``, the stage predictions from the same layout's stage
+reports, and the signed-off WNS from the whole sign-off run of r06.
+
+Flat timing of the bank alone, which is the top's run without the top:
+
+=========== ============= ============ ==========================
+Corner      Setup WNS     Hold WNS     Clock arrival spread
+=========== ============= ============ ==========================
+SS          +139.2 ps     +22.7 ps     24.6 ps over 2,082 sinks
+FF          +201.0 ps     +7.6 ps      21.2 ps over 2,082 sinks
+=========== ============= ============ ==========================
+
+These agree with sign-off to 0.3 ps in setup at SS (+139.5 ps) and 1.1 ps in
+hold at FF (+6.5 ps).
+
+Capacitance and resistance per layer. C is in fF/um and R in ohm/um, and an
+error is the set-up's value against extraction:
+
+===== ========= ==== ======== ======= ========= ======== =========== =======
+Layer Wire (um) Nets Set-up C C error Fitting C Set-up R Extracted R R error
+===== ========= ==== ======== ======= ========= ======== =========== =======
+M2    9,018     886  0.1845   +1.6%   0.1816    46.2     29.7        +55.7%
+M3    20,689    1456 0.1540   −1.9%   0.1570    36.3     31.3        +16.1%
+M4    11,340    158  0.1894   +17.6%  0.1610    20.3     18.0        +12.7%
+M5    18,930    231  0.1716   +4.2%   0.1646    19.3     19.0        +1.6%
+M6    13,497    61   0.1761   +7.0%   0.1646    11.9     11.9        −0.1%
+===== ========= ==== ======== ======= ========= ======== =========== =======
+
+Over all wire the set-up's capacitance is 3.9% high. M7 carries no wire in
+the bank and is measured at the top.
+
+The same check on the bank's layout before r06 (commit 2d2aec8, same
+set-up) gave +1.6%, −5.9%, +8.1%, −0.2% and +19.0% for M2 to M6. The
+groups of M4 and M6 are small (61 to 158 nets) and their extracted
+capacitance per um follows where they run, so a single layout settles
+those two layers to about ten points only.
+
+Estimated against extracted arrival on the 500 worst setup paths:
+
+============== ========== =========== ======= ============ =========
+Estimate       Mean error Worst error Over 5% Launch clock Data path
+============== ========== =========== ======= ============ =========
+global routes  +5.67%     +14.55%     321     +15.8 ps     +3.67%
+placement      +2.89%     +6.74%      18      +11.4 ps     +1.21%
+============== ========== =========== ======= ============ =========
+
+The worst path on global routes runs from ``u_reader.entry_select_q[21]`` to
+``u_port.port_q[112]``, 783.3 ps extracted against 897.3 ps estimated. Of
+the 114 ps, 26 ps is the launch clock and 31 ps one net (``_03095_``), whose
+global route is 67.3 um long on M2, M3, M5 and M6 where the detailed route
+is 36.3 um on M4 to M6. The worst on the placement estimate runs from
+``wb_rot_q[1]`` to ``u_memory.g_slot[0].write_data_q[18]``, 767.5 ps against
+819.2 ps.
+
+Setup WNS at SS by stage:
+
+===================== ========= ============= ============= ===========
+Stage                 WNS (ps)  Over sign-off Margin needed Flow margin
+===================== ========= ============= ============= ===========
+placement             +148.7    +9.2          10            0
+clock tree            +115.6    −23.9         0             10
+global route          +119.3    −20.2         0             5
+detailed route        +118.7    −20.8         0
+OpenSTA, extracted    +139.0    −0.5
+sign-off              +139.5
+===================== ========= ============= ============= ===========
+
+The signed-off WNS lies 20.2 ps above the global-route prediction, which
+meets the target. The stages after the tree are pessimistic because the
+router's timer takes a different reference register for the port budgets:
+on ``op_data[59]`` its required time is 435.9 ps against 460.3 ps in
+OpenSTA, with the same arrival of 314.4 ps. The placement stage, with ideal
+clocks, is 9.2 ps optimistic, so placement should repair to a setup margin
+of at least 10 ps where it now uses 0.
+
+``tarifa_rf``
+~~~~~~~~~~~~~
+
+Not measured. The top's global route stopped on congestion (runs r04 and
+r05), so there is no routed top to time flat or to correlate. A trial of the
+flat run on the top finished from placement (no clock tree, no wires) read
+all eight banks with their SPEF and found no driver without parasitics. It
+failed on setup, hold and spread, as it must with a clock that has no tree.
+
+Findings
+--------
+
+- M4 capacitance in the set-up is 17.6% high in r06 and misses the target.
+  M6 was 19.0% high in the layout before it and is 7.0% high in r06. The
+  other layers are within 6% in both.
+- The set-up's resistance of M2, M3 and M4 is 56%, 16% and 13% above
+  extraction, alike in both layouts. It is not part of the target, but it
+  slows the long nets on the lower layers in every estimate.
+- Both estimates miss the 5% on paths, and both are pessimistic. The launch
+  clock is 11 to 16 ps late on average, and on global routes long nets are
+  routed longer and lower than the detailed router lays them.
+
+We propose these layer values for the set-up, in its own units (kilohm and
+fF per um). Resistance is the fitted value where the error is over 10%, and
+is the same in both layouts. Capacitance of M4 and M6 takes the middle of
+the two layouts' errors, which leaves each layout within about 6%:
+
+===== ============== ================ ============== ================
+Layer R now          R proposed       C now          C proposed
+===== ============== ================ ============== ================
+M2    0.0462311      0.0297           0.184542       unchanged
+M3    0.0363251      0.0313           0.153955       unchanged
+M4    0.0203083      0.0180           0.189434       0.1678
+M5    0.0193005      unchanged        0.171593       unchanged
+M6    0.0118619      unchanged        0.176146       0.1558
+===== ============== ================ ============== ================
+
+With these values in a copy of the set-up, the check on the r06 layout gives
+capacitance errors from −4.3% to +5.7% and a total of −0.4%. The paths
+still miss: global routes +4.73% mean and +12.80% worst (261 paths over
+5%), placement +2.54% mean and +5.68% worst (2 paths over). The rest of the
+path error is the global routes' shape and the clock tree's estimate, which
+the layer values do not reach. M7 has no proposal until the top is routed.
+
+Running the checks
+------------------
+
+=============================== ===============================================
+Command                         What it does
+=============================== ===============================================
+``make flat-timing``            flat timing of the top and all banks, SS and FF
+``make flat-timing-rf_bank``    the same on the bank alone
+``make correlation``            correlation of both levels
+``make correlation-rf_bank``    correlation of one level (also ``-tarifa_rf``)
+=============================== ===============================================
+
+The checks build nothing. They read the finished layouts in ``build/`` and
+stop when a file is missing or older than what it was made from. Reports,
+the path list (``paths.tsv``) and the tables of each run are written to
+``build/check_scratch``. The limits can be set on the command line
+(``FLAT_SKEW_LIMIT``, ``CORRELATION_CAP_LIMIT``, ``CORRELATION_DELAY_LIMIT``,
+``CORRELATION_MARGIN_LIMIT``, ``CORRELATION_PATHS``).
+
+Open points
+-----------
+
+- The top is not yet measured: flat timing, its layer values including M7,
+  its paths and its stage margins.
+- Resistance is reported but not held to a limit.
+- The global-route estimate in the check is OpenROAD's router, not the
+  stage's, so its path error mixes the set-up's values with the routers'
+  differing layer assignment.
