@@ -61,8 +61,9 @@ testbench (``+test=NAME``) unless another check is named.
      - serious
      - Shares of 0.8% in the bank and 2.2% at the top, bumps on a 40 um pitch
        for each rail, wide M8 and M9 straps.
-     - sign-off ir at both levels with the bump pattern as feed points. Not
-       run yet.
+     - sign-off ir at both levels with the bump pattern as feed points. The
+       bank drops 0.64% in run r06. The top has no routed layout yet, so its
+       share is not measured.
    * - 6
      - With 7 entries in the destination queue and an eighth taken, a
        registered ``iss_ready`` computed before the push is still high, and a
