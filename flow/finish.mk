@@ -120,3 +120,9 @@ gds-rf_bank gds-tarifa_rf: gds-%: $(BUILD)/%/6_final.gds
 views-rf_bank: $(foreach ext,$(handoff_files.rf_bank),$(HANDOFF)/rf_bank/rf_bank.$(ext))
 views-tarifa_rf: $(foreach ext,$(handoff_files.tarifa_rf),$(HANDOFF)/tarifa_rf/tarifa_rf.$(ext))
 views: views-rf_bank views-tarifa_rf
+
+# BUMPS
+# The top's feed points for the sign-off IR analysis, from its power grid.
+# The file is committed; this rule makes it again after a change of the grid.
+signoff/tarifa_rf.bumps.toml: $(BUILD)/tarifa_rf/3_pdn.odb flow/bumps.py
+	$(PYTHON) flow/bumps.py $(BUILD)/tarifa_rf/3_pdn.def $@

@@ -1,4 +1,4 @@
-include = "signoff/tarifa_rf.limits.toml"
+include = ["signoff/tarifa_rf.limits.toml", "signoff/tarifa_rf.bumps.toml"]
 design = "design.json"
 patience = 3
 
