@@ -230,6 +230,17 @@ still miss: global routes +4.73% mean and +12.80% worst (261 paths over
 path error is the global routes' shape and the clock tree's estimate, which
 the layer values do not reach. M7 has no proposal until the top is routed.
 
+We tried these values in the set-up on the bank. Every layer then came
+within 10% of extraction (M2 to M6: +1.6%, −1.8%, −4.1%, +3.6% and −8.3%),
+and the paths still missed (+8.8% worst on global routes, +5.7% on
+placement). But the flow, now estimating less slew than extraction gave,
+left 19 pins over the 0.32 ns slew limit at SS (``rebuffer76/A`` at
+0.414 ns, on a select net with 19 loads), which sign-off's electrical check
+failed; a 30% slew margin in the global-route repair did not reach them,
+because they grow only once the nets are detail-routed. The set-up keeps the
+platform's values until the flow repairs slew on extracted parasitics, and
+the capacitance target stays open.
+
 Running the checks
 ------------------
 
