@@ -109,3 +109,13 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 7,474 (83.4 x 89.6)
+   * - r07
+     - 3deaf57 + trial
+     - tarifa_rf
+     - global route (overflow)
+     - +37.9 after tree
+     - 0
+     - n/m
+     - 7,278 edges
+     - n/m
+     - 84,211 (391.8 x 214.9)
