@@ -3,10 +3,12 @@
 # and the hand-off take from each level. Included by the root Makefile after
 # flow/flow.mk and flow/route.mk.
 
-# FINISH_INPUT=4_place takes the placed database through the same steps,
-# which settles everything but the wiring ahead of the route.
-FINISH_INPUT ?= 7_route
-FINISH_PROPAGATED = $(if $(filter 4_place,$(FINISH_INPUT)),0,1)
+# Each level is finished from its routed database. FINISH_INPUT_tarifa_rf=5_cts
+# (or 4_place) takes an earlier database of one level through the same steps,
+# which settles everything but the wiring; the other level is not touched.
+FINISH_INPUT_rf_bank ?= 7_route
+FINISH_INPUT_tarifa_rf ?= 7_route
+finish_propagated = $(if $(filter 4_place,$(FINISH_INPUT_$(1))),0,1)
 
 FLOW_HOME ?= /opt/orfs/flow
 FINISH_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -35,34 +37,36 @@ HANDOFF = $(BUILD)/handoff
 # $(call views_stage,LEVEL,LIB FILES,LOG,SETTINGS)
 views_stage = test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }; \
   DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) TECH_TCL=$(TECH_TCL) LEF_FILES="$(flow_lefs.$(1))" LIB_FILES="$(2)" \
-  VIEWS_PROPAGATED=$(FINISH_PROPAGATED) $(4) $(PNR_RUN) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
+  VIEWS_PROPAGATED=$(call finish_propagated,$(1)) $(4) $(PNR_RUN) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
   || { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }; \
   ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(BUILD)/$(1)/$(3).log
 
-# STAMPS
-$(BUILD)/%/6_final.stamp: FORCE $(BUILD)/%/$(FINISH_INPUT).stamp
-	$(call content_stamp,$(BUILD)/$*/$(FINISH_INPUT).stamp $(FLOW_SCRIPTS)/8_finish.tcl,finish from $(FINISH_INPUT))
+# STAMPS, FILL AND GDS
+# Written out for each level, so that each takes its own input stage.
+define finish_level
+$(BUILD)/$(1)/6_final.stamp: FORCE $(BUILD)/$(1)/$(FINISH_INPUT_$(1)).stamp
+	$$(call content_stamp,$(BUILD)/$(1)/$(FINISH_INPUT_$(1)).stamp $(FLOW_SCRIPTS)/8_finish.tcl,finish from $(FINISH_INPUT_$(1)))
 
-$(BUILD)/%/6_final.gds.stamp: FORCE $(BUILD)/%/6_final.stamp
-	$(call content_stamp,$(BUILD)/$*/6_final.stamp flow/gds.py,$(GDS_LYT) $(GDS_LIBRARIES) $(gds_blocks.$*) $(GDS_BLACK_BOXES))
+$(BUILD)/$(1)/6_final.gds.stamp: FORCE $(BUILD)/$(1)/6_final.stamp
+	$$(call content_stamp,$(BUILD)/$(1)/6_final.stamp flow/gds.py,$$(GDS_LYT) $$(GDS_LIBRARIES) $$(gds_blocks.$(1)) $$(GDS_BLACK_BOXES))
 
-$(BUILD)/%/6_final.views.stamp: FORCE $(BUILD)/%/6_final.stamp
-	$(call content_stamp,$(BUILD)/$*/6_final.stamp $(FLOW_SCRIPTS)/views.tcl constraints/$*.func.sdc constraints/$*.common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(RCX_RULES),views $(FINISH_PROPAGATED))
+$(BUILD)/$(1)/6_final.views.stamp: FORCE $(BUILD)/$(1)/6_final.stamp
+	$$(call content_stamp,$(BUILD)/$(1)/6_final.stamp $(FLOW_SCRIPTS)/views.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc $$(SIGNOFF_SDC_DIR)/sdc.tcl $$(RCX_RULES),views $$(call finish_propagated,$(1)))
 
-# FILL AND FINAL CHECKS
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: export FINISH_INPUT := $(FINISH_INPUT)
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v: $(BUILD)/%/6_final.stamp $(BUILD)/%/$(FINISH_INPUT).odb
-	@echo "fill and final checks of $* from $(FINISH_INPUT)"
-	$(call flow_stage,$*,8_finish,6_final)
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/6_final.stamp $(BUILD)/$(1)/$(FINISH_INPUT_$(1)).odb
+	@echo "fill and final checks of $(1) from $(FINISH_INPUT_$(1))"
+	export FINISH_INPUT=$(FINISH_INPUT_$(1)); $$(call flow_stage,$(1),8_finish,6_final)
 
-# GDS
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.stamp $(BUILD)/%/6_final.def
-	@echo "GDS of $*"
-	$(GDS_PYTHON) flow/gds.py --def $(BUILD)/$*/6_final.def --top $* --lyt $(GDS_LYT) \
-	  $(foreach lef,$(flow_lefs.$*),--lef $(lef)) $(foreach gds,$(GDS_LIBRARIES),--gds $(gds)) \
-	  $(foreach block,$(gds_blocks.$*),--block $(block)) $(foreach cell,$(GDS_BLACK_BOXES),--empty $(cell)) \
-	  --out $@ > $(BUILD)/$*/6_final.gds.log 2>&1 || { tail -n 40 $(BUILD)/$*/6_final.gds.log; exit 1; }
-	@tail -n 1 $(BUILD)/$*/6_final.gds.log
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.gds.stamp $(BUILD)/$(1)/6_final.def
+	@echo "GDS of $(1)"
+	$$(GDS_PYTHON) flow/gds.py --def $(BUILD)/$(1)/6_final.def --top $(1) --lyt $$(GDS_LYT) \
+	  $$(foreach lef,$$(flow_lefs.$(1)),--lef $$(lef)) $$(foreach gds,$$(GDS_LIBRARIES),--gds $$(gds)) \
+	  $$(foreach block,$$(gds_blocks.$(1)),--block $$(block)) $$(foreach cell,$$(GDS_BLACK_BOXES),--empty $$(cell)) \
+	  --out $$@ > $(BUILD)/$(1)/6_final.gds.log 2>&1 || { tail -n 40 $(BUILD)/$(1)/6_final.gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/6_final.gds.log
+endef
+
+$(foreach level,rf_bank tarifa_rf,$(eval $(call finish_level,$(level))))
 
 $(BUILD)/tarifa_rf/6_final.gds: $(BUILD)/rf_bank/6_final.gds
 
@@ -105,12 +109,6 @@ $(HANDOFF)/$(1)/$(1).$(2): $(call handoff_source,$(1),$(2))
 endef
 $(foreach level,rf_bank tarifa_rf,$(foreach ext,$(handoff_files.$(level)),$(eval $(call handoff_level,$(level),$(ext)))))
 
-# A stamp that only pattern rules name is intermediate, and once another
-# stamp has remade it, its stage runs again even when nothing changed. The
-# stamps are named here to avoid that. A pattern has no effect here.
-.NOTINTERMEDIATE: $(foreach level,rf_bank tarifa_rf,$(foreach stamp,6_final 6_final.gds 6_final.views,$(BUILD)/$(level)/$(stamp).stamp))
-.PRECIOUS: $(BUILD)/%/6_final.stamp $(BUILD)/%/6_final.gds.stamp $(BUILD)/%/6_final.views.stamp
-.PRECIOUS: $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.gds
 .PRECIOUS: $(BUILD)/rf_bank/rf_bank.%.lib $(BUILD)/%.spef
 
 # TARGETS
