@@ -39,3 +39,10 @@ Two misses do not depend on routing:
   bank first, which keeps the two in step.
 
 Every miss stands in ``signoff/pending`` with its cause.
+
+A trial that split the grid's stack from M5 to M8 (minimum-width M6 and M7
+pads, split cuts) cleared M6.W.2 but left M7.W.2 at 190, brought M7.S.2 in
+at 1,386 and V6.S.1-2-3 at 5,360 (``--only drc``), so it was undone. The
+M7.W.2 markers at (50.95, 120.39) and (54.15, 120.78) lie over the banks,
+where the macro grid joins the banks' M6 pins to M9, so both connections
+need the fix.
