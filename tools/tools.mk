@@ -63,6 +63,11 @@ $(eval $(call synth_level,tarifa_rf,$(TOP_RTL),rf_bank,rf_crossbar_merge))
 # inputs one folder below. The scan ports are taken off both sides and
 # scan_en is held low, because the chain is stitched in the layout.
 EQCHECK_BANK_DIR = $(realpath $(BUILD))/rf_bank
+# equivalence-rf_bank is the name that files outside tools/ use, with the
+# netlist in EQUIVALENCE_NETLIST.
+ifdef EQUIVALENCE_NETLIST
+EQCHECK_NETLIST := $(EQUIVALENCE_NETLIST)
+endif
 EQCHECK_NETLIST ?= $(firstword $(shell ls -t $(BUILD)/rf_bank/[0-9]_*.v 2>/dev/null))
 EQCHECK_BUDGET_S ?= 3600
 EQCHECK_PHYSICAL = $(TECH_TAP_CELLS) $(TECH_FILL_CELLS)
@@ -71,7 +76,8 @@ empty :=
 space := $(empty) $(empty)
 quoted_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 
-.PHONY: eqcheck-rf_bank
+.PHONY: eqcheck-rf_bank equivalence-rf_bank
+equivalence-rf_bank: eqcheck-rf_bank
 eqcheck-rf_bank: $(BUILD)/rf_bank/1_synth.v
 	@test -n "$(EQCHECK_NETLIST)" || { echo "eqcheck-rf_bank: no netlist in $(BUILD)/rf_bank"; exit 1; }
 	@test -f "$(EQCHECK_NETLIST)" || { echo "eqcheck-rf_bank: $(EQCHECK_NETLIST) does not exist"; exit 1; }
