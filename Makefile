@@ -69,7 +69,7 @@ clean-synth:
 	rm -rf $(BUILD)/rf_bank/1_synth.* $(BUILD)/tarifa_rf/1_synth.*
 
 # CONTINUOUS INTEGRATION
-# The testbench, mutants and equivalence at both levels, the bank's flow
+# The testbench and mutants at both levels, the bank's equivalence, its flow
 # through placement, the floorplan, SLVT, reset X and scan shift checks and
 # the early sign-off runs.
 SIGNOFF ?= signoff
@@ -82,7 +82,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf
 	$(PYTHON) flow/check_vt_share.py $(BUILD)/rf_bank/4_place.def $(BUILD)/tarifa_rf/4_place.def
-	$(MAKE) eqcheck-rf_bank EQCHECK_NETLIST=$(BUILD)/rf_bank/4_place.v
+	$(MAKE) equivalence-rf_bank EQUIVALENCE_NETLIST=$(BUILD)/rf_bank/4_place.v
 	$(MAKE) reset-x scan-shift-rf_bank scan-shift-tarifa_rf
 	$(SIGNOFF) run signoff/rf_bank.toml --early $(BUILD)/rf_bank/4_place.def
 	$(SIGNOFF) run signoff/tarifa_rf.toml --early $(BUILD)/tarifa_rf/1_synth.v
