@@ -51,8 +51,12 @@ set pdn_stripes {
   {M8 1.6 1.6 lanes 4}
   {M9 1.6 1.6 lanes 4}
 }
-set pdn_connects {{M1 M2} {M2 M5} {M5 M8} {M8 M9 0.114}}
-set pdn_macro_connects {{M6 M9}}
+# The stacks under the 1.6 um M8 and M9 straps are held to five rows or
+# columns of single cuts at 0.114 um, because the kit's M6 and M7 may be at
+# most 0.64 um wide across and its V6 cuts need 45 nm between them, which
+# full-width stacks and the wide power cuts break.
+set pdn_connects {{M1 M2} {M2 M5} {M5 M8 -cut_pitch 0.114 -max_rows 5} {M8 M9 0.114}}
+set pdn_macro_connects {{M6 M9 -cut_pitch 0.114 -max_columns 5 -dont_use_vias .*widePWR.*}}
 set pdn_macro_halo 0.0
 
 # PLACEMENT

@@ -8,14 +8,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# A connection is two layers and the options of add_pdn_connect. A bare
+# third value is the cut pitch.
 proc connect_layers {grid connects} {
   foreach connect $connects {
-    lassign $connect lower upper cut_pitch
-    if {$cut_pitch == ""} {
-      add_pdn_connect -grid $grid -layers [list $lower $upper]
-    } else {
-      add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+    set options [lrange $connect 2 end]
+    if {[llength $options] == 1} {
+      set options [list -cut_pitch [lindex $options 0]]
     }
+    add_pdn_connect -grid $grid -layers [lrange $connect 0 1] {*}$options
   }
 }
 
