@@ -119,3 +119,13 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 7,278 edges
      - n/m
      - 84,211 (391.8 x 214.9)
+   * - r09
+     - see r09
+     - tarifa_rf
+     - global route (overflow); DRC clean on the grid
+     - +132.8 (trial)
+     - 0
+     - n/m
+     - 8,951 tracks (trial)
+     - 0
+     - 84,211 (391.8 x 214.9)
