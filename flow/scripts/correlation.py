@@ -471,6 +471,7 @@ timer_wns = float(tcl("worst_slack -max"))
 # the paths. The placement estimate leaves out nets held constant by the
 # constraints (the scan enable tree), which no path crosses.
 path_nets = set().union(*(path["nets"] for path in paths))
+estimates = {}
 for label, variable in (("global_routing", "CHECK_GROUTE_SPEF"), ("placement", "CHECK_PLACEMENT_SPEF")):
     estimate_spef = setting(variable)
     estimated = read_spef(estimate_spef)
@@ -480,6 +481,7 @@ for label, variable in (("global_routing", "CHECK_GROUTE_SPEF"), ("placement", "
                          " so the stage's netlist is not the final one")
     tcl(f"read_spef {estimate_spef}")
     retime(paths, label, set(estimated))
+    estimates[label] = estimated
 placement_estimate = estimated
 
 delay_rows = []
@@ -560,6 +562,35 @@ model_table = rst_table(
 print(model_table)
 
 
+# LONG NETS ON THE PATHS
+# A wire model or a layer value gives every net the mean capacitance per um,
+# while a long net's own depends on its neighbours. For the signal nets of
+# the paths that are 30 um long or more, the spread of the extracted capacitance over the Steiner
+# length and of each estimate's error on the net's capacitance (5th
+# percentile, median and 95th percentile). Reported, not judged.
+def percentiles(values):
+    ordered = sorted(values)
+    return [ordered[round(share * (len(ordered) - 1))] for share in (0.05, 0.5, 0.95)]
+
+
+long_path_nets = sorted(name for name in path_nets if name in extracted and name not in clock_names
+                        and steiner_lengths.get(name, [0.0])[0] >= resistive_length)
+if not long_path_nets:
+    raise CheckError(f"no signal net of the paths is {resistive_length:g} um long")
+extracted_per_um = percentiles(extracted[name][0] / steiner_lengths[name][0] for name in long_path_nets)
+spread_rows = []
+for label in ("global_routing", "placement"):
+    errors = percentiles(100.0 * (estimates[label][name][0] / extracted[name][0] - 1.0) for name in long_path_nets)
+    spread_rows.append({"estimate": label, "nets": len(long_path_nets), "min_length_um": resistive_length,
+                        "extracted_c_ff_per_um": extracted_per_um, "c_error_pct": errors})
+spread_table = rst_table(
+    ["Estimate", f"Nets of {resistive_length:g} um and more", "Extracted C per um (5%, median, 95%)",
+     "C error (5%, median, 95%)"],
+    [[row["estimate"], row["nets"], ", ".join(f"{value:.3f}" for value in row["extracted_c_ff_per_um"]),
+      ", ".join(signed(value) + "%" for value in row["c_error_pct"])] for row in spread_rows])
+print(spread_table)
+
+
 # STAGE MARGINS
 # Predicted setup WNS of each stage against the signed-off one.
 def first_number(file, pattern):
@@ -615,11 +646,12 @@ print(stage_table)
 # RESULTS
 results = {"level": level, "def": setting("CHECK_DEF"), "spef": setting("CHECK_SPEF"),
            "nets": len(matched), "total_c_error_pct": total_error, "layers": layer_rows, "vias": via_rows,
-           "paths": delay_rows, "wire_models": model_rows, "timer_wns_extracted_ps": timer_wns,
+           "paths": delay_rows, "wire_models": model_rows, "long_path_nets": spread_rows,
+           "timer_wns_extracted_ps": timer_wns,
            "signoff_figure": signoff_key, "signoff_wns_ps": signoff_wns, "stages": stage_rows,
            "faults": layer_faults + delay_faults + margin_faults}
 (out_dir / "correlation.json").write_text(json.dumps(results, indent=1) + "\n")
-(out_dir / "correlation.rst").write_text("\n\n".join([layer_table, delay_table, model_table, stage_table]) + "\n")
+(out_dir / "correlation.rst").write_text("\n\n".join([layer_table, delay_table, model_table, spread_table, stage_table]) + "\n")
 
 if results["faults"]:
     for fault in results["faults"]:
