@@ -201,6 +201,16 @@ capacitance by 0.8 took the top's ``clknet_0__02439_`` from 34.49 to
 27.59 fF (run r14). The set-up's clock figures in the tables are what that
 estimate gives over the Steiner length.
 
+Long nets on the paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+A wire model or a layer value gives every net of a kind the same
+capacitance per um, while a long net's own depends on its neighbours. For
+the signal nets of the 500 paths that are 30 um long or more, the check
+reports the spread of the extracted capacitance over the Steiner length and
+of each estimate's error on the net's capacitance, as the 5th percentile,
+the median and the 95th percentile. The table is reported and not judged.
+
 Stage margins
 ~~~~~~~~~~~~~
 
@@ -323,6 +333,17 @@ signal 8290  64,206   65,144  20.1      19.9    0.1731   0.1737    −0.3%
 clock  138   3,498    4,835   24.3      23.9    0.2193   0.2013    +8.9%
 ====== ===== ======== ======= ========= ======= ======== ========= =======
 
+Long signal nets of the paths (``make correlation`` of run r16 on the
+databases of r15):
+
+============== ===== ======================== ========================
+Estimate       Nets  Extracted C per um       C error
+                     (5%, median, 95%)        (5%, median, 95%)
+============== ===== ======================== ========================
+global routes  72    0.125, 0.163, 0.229      −21.0%, +3.8%, +32.3%
+placement      72    0.125, 0.163, 0.229      −24.3%, +6.1%, +38.3%
+============== ===== ======================== ========================
+
 Setup WNS at SS by stage:
 
 ===================== ========= ============= ============= ===========
@@ -382,6 +403,29 @@ The set-up's clock C is what the layout tool's estimate gives over the
 Steiner length after the clock scale. Before the scale (r14d) it read 0.2909
 against 0.2466 extracted, and the launch clock was 32.5 ps late at
 placement.
+
+Long signal nets of the paths (``make correlation`` of run r16 on the
+databases of r15):
+
+============== ===== ======================== ========================
+Estimate       Nets  Extracted C per um       C error
+                     (5%, median, 95%)        (5%, median, 95%)
+============== ===== ======================== ========================
+global routes  1425  0.126, 0.211, 0.264      −24.7%, −3.8%, +33.1%
+placement      1425  0.126, 0.211, 0.264      −30.0%, −12.5%, +46.5%
+============== ===== ======================== ========================
+
+On the worst path, ``u_crossbar.select[16]`` to ``u_crossbar.op_c_data[17]``
+(1,085.0 ps extracted, 1,166.0 ps at placement), the launch clock is 9.2 ps
+late and the rest of the 81 ps lies on the merge chain's nets: the net that
+``u_crossbar.u_merge1/_0540_`` drives reads 18.0 fF at placement against
+13.0 fF extracted, and its stage 82.9 ps against 65.0 ps (a timing session
+on r15's netlist and SPEF files, run r16). The 25 nets that the placement
+estimate overstates most in fF are 84 to 188 um long and extract at 0.08 to
+0.14 fF/um, for example ``_05096_``, 88.7 um on M2 along the die's south
+edge with no wire beside it on one side, and ``net42053``, 176 um on M6 and
+M7. Both estimates give such a net the mean capacitance per um, whichever
+neighbours it has.
 
 Setup WNS at SS by stage:
 
@@ -444,6 +488,14 @@ Findings
   global routes, where clock nets cannot be told apart from signal nets, and
   the worst paths run through high-fanout nets (``wb_rot_q``, the merges'
   receive registers) whose estimated trees differ from the routed ones.
+- The long nets on the paths are where the rest of the error lies (run
+  r16). At the top, the extracted capacitance of the signal nets of 30 um
+  and more spreads from 0.126 to 0.264 fF/um (5th to 95th percentile), and
+  each estimate's error on such a net from −25% to +33% on global routes
+  and from −30% to +47% at placement. A net in a sparse strip or along the
+  die's edge extracts far below its layer's mean, and one in a full channel
+  above it. No layer value or wire model follows that, so a path that
+  gathers several nets from one tail misses the 5% whatever the mean.
 - The global-route prediction lies 7 to 18 ps below sign-off, so a stage
   that meets its margin there lands above 0 at sign-off.
 
@@ -470,5 +522,6 @@ Open points
 -----------
 
 - The path target is open at both levels (see Findings). The launch clock
-  and the select nets are where the next change must go.
+  on global routes and the spread of the long nets' capacitance, which no
+  per-layer or per-wire value can follow, are what limit it.
 - Resistance is reported but not held to a limit.
