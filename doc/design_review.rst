@@ -2,7 +2,7 @@ Tarifa-RF design review
 =======================
 
 The plan was read against the requirements by working concrete cases
-through it, and only faults that a case could show are kept. Rows 11 to 17
+through it, and only faults that a case could show are kept. Rows 11 to 18
 are faults that the closure of the layouts found in the design's checks and
 set-up. The table keeps each failing case, the fix that the plan took and
 the test or run that covers it. Runs named below are runs of the top-level
@@ -165,3 +165,13 @@ testbench (``+test=NAME``) unless another check is named.
      - The bank has its own port contract in the interface note and its own
        testbench as the bank's bench in sign-off.
      - the bank's sign-off bench, coverage and mutant checks.
+   * - 18
+     - The long signal nets of the top's worst paths extract at 0.126 to
+       0.264 fF/um (5th to 95th percentile) while each estimate gives them
+       one mean, so a path that gathers nets from one tail misses the 5%
+       target whatever the set-up's values.
+     - minor
+     - The correlation check reports the spread of the long nets'
+       capacitance on the paths for each estimate; the path target stays
+       open with this cause.
+     - ``make correlation`` (run r16).
