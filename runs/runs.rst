@@ -269,3 +269,23 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - n/m
      - n/m
      - n/m
+   * - r17
+     - dcc7898
+     - rf_bank
+     - clean ``make signoff`` and ``make views`` (PASS), figures equal to r15
+     - +137.9
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r17
+     - dcc7898
+     - tarifa_rf
+     - clean ``make signoff`` and ``make views`` (OPEN: mutants), figures equal to r15
+     - +56.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
