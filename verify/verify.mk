@@ -115,3 +115,81 @@ schedule-check: $(SCHEDULE_BIN) $(TB_BUILD)/runs.txt
 	  fi; \
 	done < $(TB_BUILD)/runs.txt; \
 	echo "schedule-check: $$failed failed runs"; test $$failed -eq 0
+
+# SCHEDULE PROOFS
+# The read-context invariants that the schedule check samples in simulation
+# are proved for every input sequence, in two parts joined by the bank's
+# stream rules: the bank keeps the invariants whenever its inputs follow the
+# rules, and the top's schedule keeps the rules at every bank's pins. The
+# proofs run in SymbiYosys with ABC's PDR engine; the cover runs show that
+# the assumptions leave traffic. A proof that ends without a verdict or runs
+# past PROOF_TIMEOUT fails. PROOF_REPLACE lists files that replace the RTL or
+# proof file of the same name, for the runs on a wrong input.
+SBY ?= sby
+PROOF_BUILD = $(BUILD)/proof
+PROOF_TIMEOUT ?= 3600
+PROOF_REPLACE ?=
+PROOF_TASKS = bank_contexts top_streams bank_cover top_cover
+# The port tasks, which join the port register's loads to the crossbar's
+# takes, reached no verdict within an hour in run r18 and are left out of
+# schedule-proof (verify/README.rst, section Schedule proofs).
+PROOF_PORT_TASKS = bank_port top_takes
+
+proof_bank_files = verify/proof/cells.sv verify/proof/stream_contract.sv verify/proof/beat_schedule.sv \
+  verify/proof/bank_proof.sv $(BANK_RTL)
+proof_top_files = verify/proof/cells.sv verify/proof/stream_contract.sv verify/proof/beat_schedule.sv \
+  verify/proof/top_proof.sv $(TOP_RTL)
+
+proof_top.bank_contexts = bank_proof
+proof_top.bank_port = bank_proof
+proof_top.bank_cover = bank_proof
+proof_top.top_streams = top_proof
+proof_top.top_takes = top_proof
+proof_top.top_cover = top_proof
+proof_defines.bank_contexts = -DCHECK_CONTEXTS
+proof_defines.bank_port = -DCHECK_PORT
+proof_defines.bank_cover = -DCHECK_CONTEXTS -DCHECK_PORT -DCOVER
+proof_defines.top_streams = -DCHECK_STREAMS
+proof_defines.top_takes = -DCHECK_TAKES
+proof_defines.top_cover = -DCHECK_TAKES -DCOVER
+proof_mode.bank_contexts = prove
+proof_mode.bank_port = prove
+proof_mode.top_streams = prove
+proof_mode.top_takes = prove
+proof_mode.bank_cover = cover
+proof_mode.top_cover = cover
+proof_inputs = $(foreach file,$(if $(filter top_%,$(1)),$(proof_top_files),$(proof_bank_files)),$(or $(filter %/$(notdir $(file)) $(notdir $(file)),$(PROOF_REPLACE)),$(file)))
+
+# $(call proof_task,NAME)
+define proof_task
+$(PROOF_BUILD)/$(1).sby: FORCE
+	@mkdir -p $$(@D)
+	@{ printf '[options]\nmode %s\n' $(proof_mode.$(1)); \
+	  $(if $(filter cover,$(proof_mode.$(1))),printf 'depth 40\n\n[engines]\nsmtbmc yices\n';,printf '\n[engines]\nabc pdr\n';) \
+	  printf '\n[script]\nread_slang %s --top %s %s\n' '$(proof_defines.$(1))' $(proof_top.$(1)) '$(notdir $(call proof_inputs,$(1)))'; \
+	  printf 'prep -top %s\n' $(proof_top.$(1)); \
+	  printf 'select -assert-none t:ICGx1_ASAP7_75t_R t:fakeram7_256x32\n'; \
+	  printf '\n[files]\n'; printf '%s\n' $(abspath $(call proof_inputs,$(1))); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+.PHONY: proof-$(1)
+proof-$(1): $(PROOF_BUILD)/$(1).sby
+	@echo "schedule proof $(1)"
+	@test -z "$(PROOF_REPLACE)" || echo "  with $(PROOF_REPLACE)"
+	@missing=$$$$(for file in $(PROOF_REPLACE); do echo ' $(notdir $(call proof_inputs,$(1))) ' | grep -q " $$$$(basename $$$$file) " || echo $$$$file; done); \
+	  test -z "$$$$missing" || echo "  (not an input of $(1): $$$$missing)"
+	@status=0; timeout $(PROOF_TIMEOUT) $(SBY) -f -d $(PROOF_BUILD)/$(1) $$< \
+	    > $(PROOF_BUILD)/$(1).log 2>&1 < /dev/null || status=$$$$?; \
+	  grep -E 'summary: (engine|Elapsed clock|counterexample|  failed|  unreached|  reached)' $(PROOF_BUILD)/$(1).log | cut -c1-200 | head -n 12; \
+	  if [ $$$$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(PROOF_BUILD)/$(1).log; then \
+	    echo "proof-$(1): FAIL (exit $$$$status, see $(PROOF_BUILD)/$(1).log)"; exit 1; \
+	  fi; \
+	  echo "proof-$(1): PASS"
+endef
+$(foreach task,$(PROOF_TASKS) $(PROOF_PORT_TASKS),$(eval $(call proof_task,$(task))))
+
+.PHONY: schedule-proof
+schedule-proof: $(addprefix proof-,$(PROOF_TASKS))
+
+.PHONY: schedule-proof-port
+schedule-proof-port: $(addprefix proof-,$(PROOF_PORT_TASKS))
