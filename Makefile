@@ -72,7 +72,7 @@ clean-synth:
 
 # CONTINUOUS INTEGRATION
 # The model's tests and vectors, the testbench, coverage and mutants at both
-# levels, the schedule check, the bank's equivalence, both levels' flow
+# levels, the schedule check and proofs, the bank's equivalence, both levels' flow
 # through placement, the floorplan, SLVT, reset X and scan shift checks and
 # the early sign-off runs on the placed layouts.
 SIGNOFF ?= signoff
@@ -84,6 +84,7 @@ ci:
 	$(SIGNOFF) run signoff/tarifa_rf.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/rf_bank.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) schedule-check
+	$(MAKE) -j4 schedule-proof
 	$(MAKE) place
 	$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf
 	$(PYTHON) flow/check_vt_share.py $(BUILD)/rf_bank/4_place.def $(BUILD)/tarifa_rf/4_place.def
@@ -109,6 +110,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf" \
   "$(PYTHON) flow/check_vt_share.py $(BUILD)/rf_bank/6_final.def $(BUILD)/tarifa_rf/6_final.def" \
   "$(MAKE) reset-x reset-x-netlist" \
+  "$(MAKE) -j4 schedule-proof" \
   "$(MAKE) scan-shift SCAN_BANK_NETLIST=$(BUILD)/rf_bank/6_final.v SCAN_TOP_NETLIST=$(BUILD)/tarifa_rf/6_final.v" \
   "$(MAKE) -k flat-timing correlation"
 

@@ -467,7 +467,10 @@ sign-off command's own analysis was seen not to decide them:
   verdict.
 
 ``make schedule-check`` holds the invariants behind these survivors on all
-twelve runs of the top's testbench.
+twelve runs of the top's testbench. ``make schedule-proof`` proves the
+read-context invariants behind the first five for every input sequence at
+the top's ports with ``test_mode`` low (run r18); the one behind the clock
+gate's survivor rests on the simulation alone.
 
 The project's own correlation of the technology set-up meets its capacitance
 target and misses its path target (Tarifa-RF timing correlation note, section
