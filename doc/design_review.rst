@@ -2,7 +2,7 @@ Tarifa-RF design review
 =======================
 
 The plan was read against the requirements by working concrete cases
-through it, and only faults that a case could show are kept. Rows 11 to 18
+through it, and only faults that a case could show are kept. Rows 11 to 19
 are faults that the closure of the layouts found in the design's checks and
 set-up. The table keeps each failing case, the fix that the plan took and
 the test or run that covers it. Runs named below are runs of the top-level
@@ -175,3 +175,13 @@ testbench (``+test=NAME``) unless another check is named.
        capacitance on the paths for each estimate; the path target stays
        open with this cause.
      - ``make correlation`` (run r16).
+   * - 19
+     - The claim that no input at the top's ports reaches the mutant
+       survivors in a bank's fourth read context rested on reasoning and on
+       twelve simulated runs.
+     - minor
+     - Proofs for every input sequence: the bank keeps its read-context
+       invariants under the interface note's stream rules, and the top keeps
+       those rules at every bank's pins. The proof behind the port survivor
+       reached no verdict and is listed.
+     - ``make schedule-proof`` (run r18).

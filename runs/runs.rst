@@ -289,3 +289,13 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r18
+     - cfc1826
+     - tarifa_rf
+     - no layout: the mutant bar again with the command at 1.6d (OPEN, the same six survivors), and the schedule proofs (read contexts proved; port proofs without a verdict)
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
