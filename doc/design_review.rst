@@ -182,6 +182,6 @@ testbench (``+test=NAME``) unless another check is named.
      - minor
      - Proofs for every input sequence: the bank keeps its read-context
        invariants under the interface note's stream rules, and the top keeps
-       those rules at every bank's pins. The proof behind the port survivor
-       reached no verdict and is listed.
+       those rules at every bank's pins. Of the proof behind the port
+       survivor, the top's half reached no verdict and is listed.
      - ``make schedule-proof`` (run r18).

@@ -470,7 +470,8 @@ sign-off command's own analysis was seen not to decide them:
 twelve runs of the top's testbench. ``make schedule-proof`` proves the
 read-context invariants behind the first five for every input sequence at
 the top's ports with ``test_mode`` low (run r18); the one behind the clock
-gate's survivor rests on the simulation alone.
+gate's survivor is proved for the bank's half only and rests on the
+simulation for the crossbar's.
 
 The project's own correlation of the technology set-up meets its capacitance
 target and misses its path target (Tarifa-RF timing correlation note, section

@@ -91,9 +91,25 @@ context, was tried so that each slot would match one context; the proof
 that it gives the same beats as the schedule by instruction ran 30 minutes
 without a verdict and was stopped, and that form was dropped.
 
+On the committed harnesses of commit cfc1826 (``scan_en`` free)::
+
+    make -k -j2 schedule-proof-port
+
+    summary: Elapsed clock time [H:MM:SS (secs)]: 0:18:00 (1080)
+    summary: engine_0 (abc pdr) returned PASS
+    proof-bank_port: PASS
+    make: *** [verify/verify.mk:192: proof-top_takes] Error 1
+
+``bank_port`` passed: the bank loads its port register in the cycle before
+every beat that the interface note gives. ``top_takes`` ran the full
+3,600 s and was stopped by the time-out without a verdict, in frame 11 of a
+later pass.
+
 Cause: the properties relate the interface note's beat cycles to the
 reader's per-context counters, or at the top to the crossbar's tick counters
-of up to two instructions, and neither engine found the invariant that
-joins them within the time given. Fix: none found in this run; the port
-tasks are kept as ``make schedule-proof-port``, which fails while they
-reach no verdict, and survivor 3 rests on ``make schedule-check``.
+of up to two instructions, and PDR finds the invariant that joins them
+slowly: within 18 minutes for the bank in one version, not within an hour
+in another, and not within an hour for the top. Fix: none found in this
+run for the top's half; the port tasks are kept as ``make
+schedule-proof-port``, which fails while ``top_takes`` reaches no verdict,
+and survivor 3 rests on ``make schedule-check``.

@@ -292,7 +292,7 @@ the clock tree and routing, and stand as "n/m". Area is the die.
    * - r18
      - cfc1826
      - tarifa_rf
-     - no layout: the mutant bar again with the command at 1.6d (OPEN, the same six survivors), and the schedule proofs (read contexts proved; port proofs without a verdict)
+     - no layout: the mutant bar again with the command at 1.6d (OPEN, the same six survivors), and the schedule proofs (read contexts proved; the bank's port proof passed, the top's without a verdict)
      - n/m
      - n/m
      - n/m

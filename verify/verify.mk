@@ -130,9 +130,10 @@ PROOF_BUILD = $(BUILD)/proof
 PROOF_TIMEOUT ?= 3600
 PROOF_REPLACE ?=
 PROOF_TASKS = bank_contexts top_streams bank_cover top_cover
-# The port tasks, which join the port register's loads to the crossbar's
-# takes, reached no verdict within an hour in run r18 and are left out of
-# schedule-proof (verify/README.rst, section Schedule proofs).
+# The port tasks join the port register's loads to the crossbar's takes.
+# In run r18 bank_port passed in 18 minutes on one version and ran past an
+# hour on another, and top_takes reached no verdict within an hour, so both
+# are left out of schedule-proof (verify/README.rst, section Port proofs).
 PROOF_PORT_TASKS = bank_port top_takes
 
 proof_bank_files = verify/proof/cells.sv verify/proof/stream_contract.sv verify/proof/beat_schedule.sv \
