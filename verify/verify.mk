@@ -129,12 +129,11 @@ SBY ?= sby
 PROOF_BUILD = $(BUILD)/proof
 PROOF_TIMEOUT ?= 3600
 PROOF_REPLACE ?=
-PROOF_TASKS = bank_contexts top_streams bank_cover top_cover
-# The port tasks join the port register's loads to the crossbar's takes.
-# In run r18 bank_port passed in 18 minutes on one version and ran past an
-# hour on another, and top_takes reached no verdict within an hour, so both
-# are left out of schedule-proof (verify/README.rst, section Port proofs).
-PROOF_PORT_TASKS = bank_port top_takes
+# The port tasks, bank_port and top_takes, join the port register's loads
+# to the crossbar's takes. Each harness states the invariants that make its
+# property inductive, and k-induction decides it in minutes (run r19), where
+# PDR took from 18 minutes to more than an hour (run r18).
+PROOF_TASKS = bank_contexts top_streams bank_port top_takes bank_cover top_cover
 
 proof_bank_files = verify/proof/cells.sv verify/proof/stream_contract.sv verify/proof/beat_schedule.sv \
   verify/proof/bank_proof.sv $(BANK_RTL)
@@ -159,6 +158,10 @@ proof_mode.top_streams = prove
 proof_mode.top_takes = prove
 proof_mode.bank_cover = cover
 proof_mode.top_cover = cover
+# A task with an induction depth is proved by k-induction (smtbmc with
+# yices) instead of PDR: its harness states the invariants itself.
+proof_induction.bank_port = 4
+proof_induction.top_takes = 4
 proof_inputs = $(foreach file,$(if $(filter top_%,$(1)),$(proof_top_files),$(proof_bank_files)),$(or $(filter %/$(notdir $(file)) $(notdir $(file)),$(PROOF_REPLACE)),$(file)))
 
 # $(call proof_task,NAME)
@@ -166,7 +169,7 @@ define proof_task
 $(PROOF_BUILD)/$(1).sby: FORCE
 	@mkdir -p $$(@D)
 	@{ printf '[options]\nmode %s\n' $(proof_mode.$(1)); \
-	  $(if $(filter cover,$(proof_mode.$(1))),printf 'depth 40\n\n[engines]\nsmtbmc yices\n';,printf '\n[engines]\nabc pdr\n';) \
+	  $(if $(filter cover,$(proof_mode.$(1))),printf 'depth 40\n\n[engines]\nsmtbmc yices\n';,$(if $(proof_induction.$(1)),printf 'depth %s\n\n[engines]\nsmtbmc yices\n' $(proof_induction.$(1));,printf '\n[engines]\nabc pdr\n';)) \
 	  printf '\n[script]\nread_slang %s --top %s %s\n' '$(proof_defines.$(1))' $(proof_top.$(1)) '$(notdir $(call proof_inputs,$(1)))'; \
 	  printf 'prep -top %s\n' $(proof_top.$(1)); \
 	  printf 'select -assert-none t:ICGx1_ASAP7_75t_R t:fakeram7_256x32\n'; \
@@ -181,16 +184,13 @@ proof-$(1): $(PROOF_BUILD)/$(1).sby
 	  test -z "$$$$missing" || echo "  (not an input of $(1): $$$$missing)"
 	@status=0; timeout $(PROOF_TIMEOUT) $(SBY) -f -d $(PROOF_BUILD)/$(1) $$< \
 	    > $(PROOF_BUILD)/$(1).log 2>&1 < /dev/null || status=$$$$?; \
-	  grep -E 'summary: (engine|Elapsed clock|counterexample|  failed|  unreached|  reached)' $(PROOF_BUILD)/$(1).log | cut -c1-200 | head -n 12; \
+	  grep -E 'summary: (engine|Elapsed clock|counterexample|successful|  failed|  unreached|  reached)' $(PROOF_BUILD)/$(1).log | cut -c1-200 | head -n 12; \
 	  if [ $$$$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(PROOF_BUILD)/$(1).log; then \
 	    echo "proof-$(1): FAIL (exit $$$$status, see $(PROOF_BUILD)/$(1).log)"; exit 1; \
 	  fi; \
 	  echo "proof-$(1): PASS"
 endef
-$(foreach task,$(PROOF_TASKS) $(PROOF_PORT_TASKS),$(eval $(call proof_task,$(task))))
+$(foreach task,$(PROOF_TASKS),$(eval $(call proof_task,$(task))))
 
 .PHONY: schedule-proof
 schedule-proof: $(addprefix proof-,$(PROOF_TASKS))
-
-.PHONY: schedule-proof-port
-schedule-proof-port: $(addprefix proof-,$(PROOF_PORT_TASKS))
