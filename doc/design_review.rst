@@ -182,6 +182,8 @@ testbench (``+test=NAME``) unless another check is named.
      - minor
      - Proofs for every input sequence: the bank keeps its read-context
        invariants under the interface note's stream rules, and the top keeps
-       those rules at every bank's pins. Of the proof behind the port
-       survivor, the top's half reached no verdict and is listed.
-     - ``make schedule-proof`` (run r18).
+       those rules at every bank's pins (run r18). For the port survivor,
+       the bank loads its port register before every beat and the crossbar
+       takes a bank's port only in the cycle after a beat, proved by
+       k-induction with the invariants stated in the harnesses (run r19).
+     - ``make schedule-proof`` (runs r18 and r19).

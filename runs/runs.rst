@@ -299,3 +299,23 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - n/m
      - n/m
      - n/m
+   * - r19
+     - 75144b2
+     - rf_bank
+     - ``make signoff`` into an empty build folder (PASS), figures equal to r15
+     - +137.9
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r19
+     - 75144b2, 056096e
+     - tarifa_rf
+     - ``make signoff`` into an empty build folder (OPEN: mutants), figures equal to r15; the port proofs by k-induction on 056096e (both pass)
+     - +56.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
