@@ -329,3 +329,13 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - n/m
      - n/m
      - n/m
+   * - r21
+     - 2caae15
+     - tarifa_rf
+     - no layout: the mutant bar again with the command at 1.6d (OPEN, the same six survivors and proof limits)
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
