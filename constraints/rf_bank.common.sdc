@@ -4,8 +4,9 @@
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n scan_en scan_in rd_* wb_*}]
 
-# op_data and scan_out see the top's strip up to its first repeater: about
-# 50 um of M4 or M6 (9 fF) and one buffer input.
+# scan_out sees the top's wire up to its first repeater, about 50 um of M4
+# or M6 (9 fF) and one buffer input. op_data sees far less, a few um to the
+# receive register's first cell, and takes the same bound.
 set_load 10 [get_ports {op_data* scan_out}]
 
 # OCV

@@ -22,10 +22,14 @@ source [file join [file dirname [info script]] rf_bank.common.sdc]
 # eight banks, 330 ps in all. The top gets 550 ps, which leaves the bank
 # 943 - 28 - 550 = 365 ps from its pin to the edge register.
 #
-# op_data: the port register drives up to 400 um of strip (220 ps) and the
-# three mux levels of the 8:1 select (90 ps) to the east column's registers
-# (30 ps setup), 340 ps in all. The top gets 650 ps, which leaves the bank
-# 265 ps for clock to output and its output buffer.
+# op_data: the top takes each port in a receive register in the channel
+# beside the bank, a few um from the pin, so its own share is that register's
+# setup (16 ps at the slow corner) and a short wire. Hold binds there instead:
+# the receive register is clocked from the top's tree, which is balanced to
+# the bank's insertion delay, and the top pads the path with up to five hold
+# cells, about 300 ps at the slow corner in the closing layout. The top gets
+# 650 ps for that padding and its setup, with about 330 ps to spare, which
+# leaves the bank 265 ps for clock to output and its output buffer.
 #
 # Hold: the top's launching register is taken to switch at the bank's mean
 # clock arrival with no delay (min 0), so the bank carries its own hold margin

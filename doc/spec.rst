@@ -261,10 +261,12 @@ nets, and 10% on the SRAMs, whose only view is typical.
 
 Every ``rf_bank`` port is registered at its edge. Its budgets follow from the
 top's plan: a command or write-back bit leaves a top register in the middle
-channel and crosses at most about 350 um to the farthest bank, and ``op_data``
-crosses at most about 400 um of strip to the east column's select. The bank's
-SDC gives those wires most of the period, and the bank's own paths from and to
-its ports are a single register stage.
+channel and crosses at most about 350 um to the farthest bank. ``op_data`` is
+taken by the top's receive register in the channel beside the bank (run r04),
+where the top needs little for setup and pads the path for hold with up to
+about 300 ps of delay cells at the slow corner (run r15). The bank's SDC gives
+the top 550 ps at the inputs and 650 ps at ``op_data``, and the bank's own
+paths from and to its ports are a single register stage.
 
 Skew across the hierarchy is at most 100 ps. Each bank's tree adds its own
 insertion delay, so the top's tree is balanced against the banks' insertion
