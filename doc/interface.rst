@@ -33,7 +33,7 @@ Port           Dir   Width Description
                            configuration value
 ``wb_valid``   in    1     a write-back beat is at the pins
 ``wb_data``    in    128   four results, lane 0 in bits 31:0
-``wb_error``   out   1     a beat arrived with no destination pending (sticky)
+``wb_error``   out   1     a beat arrived with no destination pending (held)
 ============== ===== ===== ==================================================
 
 East edge
@@ -98,10 +98,13 @@ With ``iss_cfg`` high the packet changes a setting. ``iss_src_*``,
 =========== ================================== =========================
 0           lane rotation of warp ``iss_warp`` ``iss_mask[2:0]``
 1           uniform detection enable           ``iss_mask[0]``
-2 to 31     none (the packet has no effect)
+2           clears ``wb_error``                ``iss_mask`` is ignored
+3 to 31     none (the packet has no effect)
 =========== ================================== =========================
 
-After reset every rotation is 0 and uniform detection is disabled.
+After reset every rotation is 0 and uniform detection is disabled. Item 2 is
+new in release 1.1. In release 1.0 it has no effect, and only a reset clears
+``wb_error``.
 
 A setting applies to every packet accepted after the configuration packet and
 to none accepted before it. An instruction takes its warp's rotation and the
@@ -201,8 +204,31 @@ Its beat number is the count of beats that instruction has already had. After
 its eighth beat the instruction leaves the queue, and its entry is free from
 cycle *w* + 1.
 
-A beat with no such instruction is dropped, and ``wb_error`` is set from cycle
-*w* + 2 until the next reset.
+A beat with no such instruction is dropped, and ``wb_error`` is set (see
+`Error flag`_).
+
+Error flag
+~~~~~~~~~~
+
+``wb_error`` is driven from a register. It is set by a dropped beat and
+cleared by configuration item 2 or by a reset. A clear is decoded from the
+packet register in the cycle after its handshake, so it takes as long as a
+set.
+
+========================================================= ========================
+Event                                                     ``wb_error``
+========================================================= ========================
+beat with no destination pending at the pins in cycle *w* high from cycle *w* + 2
+clear accepted in cycle *a*, ``wb_error`` high            low from cycle *a* + 2
+clear accepted in cycle *a*, ``wb_error`` low             stays low
+dropped beat in cycle *w* = *a* and clear in cycle *a*    high from cycle *a* + 2
+========================================================= ========================
+
+A set and a clear meet only when the dropped beat and the clear's handshake
+are in the same cycle, and then the set wins. So a clear accepted in cycle *a*
+removes every error from beats up to cycle *a* − 1 and keeps every error from
+a beat in cycle *a* or later. In release 1.0, ``wb_error`` stays high until
+the next reset.
 
 Writes
 ~~~~~~
@@ -254,7 +280,10 @@ scheduler and the testbench must agree on them.
   8 in cycle *a* + 1, and ``iss_ready`` stays low until a beat 7 has freed an
   entry. This holds for every packet, with or without a destination.
 - **Write-back beat with no destination pending.** The beat is dropped and
-  ``wb_error`` is set (see `Tagging`_).
+  ``wb_error`` is set (see `Error flag`_).
+- **Dropped beat and clear of** ``wb_error`` **in one cycle.** A beat with no
+  destination pending at the pins in the handshake cycle of a clear sets
+  ``wb_error`` from two cycles later, and the clear has no effect.
 - **Instruction with no enabled source.** It has *k* = 1 and delivers its
   eight beats as any other instruction, all three buses carrying zero, so that
   an ALU paced by ``op_valid`` always returns eight results.
@@ -285,8 +314,11 @@ edge or at the next one, and the whole sequence then moves by one cycle.
 Up to the end of cycle *s* + 5 the design runs on as before. Operand beats
 due up to cycle *s* + 5 are delivered, ``iss_ready`` follows its usual rule,
 and a write-back beat with no destination pending that arrives up to cycle
-*s* + 3 shows on ``wb_error``. A packet accepted from cycle *s* on is lost in
-the reset, and so is every operand beat due after cycle *s* + 5.
+*s* + 3 shows on ``wb_error``. A clear of ``wb_error`` accepted in cycles *s*
+to *s* + 3 still takes it low from cycle *a* + 2, and a set from a beat in the
+same cycle still wins. Every other packet accepted from cycle *s* on is lost
+in the reset, and so is every operand beat due after cycle *s* + 5.
+``wb_error`` is low from cycle *s* + 6 in every case.
 
 The minimum reset is ``rst_n`` low for 4 cycles of ``clk``, with ``clk``
 running. The synchronizer needs two samples to pass a low level cleanly, and
