@@ -441,10 +441,26 @@ sign-off              +56.1
 ===================== ========= ============= ============= ===========
 
 The signed-off WNS lies 6.9 ps above the global-route prediction, which
-meets the target. Placement, with ideal clocks, is 72.3 ps optimistic
-against its margin of 32 ps, because the hold buffers that the tree and
-global route put on port paths are not seen there. The target judges the
-global-route prediction, and the placement margin is left at 32 ps.
+meets the target.
+
+Placement predicts 72.3 ps above sign-off (+128.4 against +56.1 ps), so the
+rule of section Stage margins asks 73 ps of it, while the flow keeps 32 ps
+(``setup_margin`` in the top's settings). The difference comes from the
+hold buffering that the repair after the clock tree puts on the paths from
+the west ports, which placement, with ideal clocks and no hold repair yet,
+cannot see. The worst path at sign-off, ``wb_valid`` to
+``u_dest_queue.occupancy[2]`` (+56.1 ps), carries two of these buffers,
+``hold46942`` and ``hold46895``, which take 52.1 and 32.2 ps at SS, 84.3 ps
+together (sign-off timing report of run r19, which reproduced the layout of
+r15).
+
+We keep 32 ps at placement, because the stages that see the buffers repair
+what placement misses. The tree and global route time every hold buffer
+they add and repair setup to their own margins: the tree stage ends at
++10.4 ps against its 10 ps, global route at +49.2 ps against its 5 ps, and
+the routed top signs off at +56.1 ps. The target binds at global route,
+whose prediction lies 6.9 ps below sign-off. A placement margin of 73 ps
+was not tried.
 
 Flat timing
 ~~~~~~~~~~~

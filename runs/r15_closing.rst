@@ -74,8 +74,27 @@ the same build, and gave the figures of r14f (+8.27% worst on global routes,
 +9.33% on placement, 32 and 52 paths over 5%). The sign-off target now runs
 that step with ``-k``, so that every check runs.
 
-The routed pictures in ``doc/images`` were made from this build with ``make
-pictures``.
+Pictures
+--------
+
+The pictures in ``doc/images`` were made from this build with ``make
+pictures``: both levels placed and routed, and the top's routing demand at
+global route, drawn from the router's guides (``6_groute.guide``).
+
+.. figure:: ../doc/images/tarifa_rf_congestion.png
+   :alt: routing demand of the top at global route
+   :width: 640px
+
+   Routing demand of the top at global route. Each gcell shows the share of
+   its tracks that the guides take, in the busier direction: dark blue is
+   free, green half, yellow 80% and red full. Over the banks, outlined in
+   grey, only the vertical M7 tracks count.
+
+Each strip is green along most of its length, which matches the channel
+measurement of r10 (r10: the top routed), where each strip carried its
+row's 384-wire partial bus on 52% of its tracks on the layout of r11. The
+east column, which takes both rows' buses to the operand registers, is the
+fullest region, as it was there. Global route left no edge over in this run.
 
 Not checked
 -----------

@@ -10,13 +10,13 @@ The mutant bar of the top
 -------------------------
 
 Commands, from the checkout of commit 2362bf9 (the same RTL, benches and
-configuration as r15)::
+configuration as r15), each into a folder of its own outside the checkout::
 
-    signoff run signoff/tarifa_rf.toml --only mutants --out /var/cache/tarifa-rf/so_top_mut16
-    signoff run /tmp/pat/tarifa_rf.toml --only mutants --out /var/cache/tarifa-rf/so_top_mut16p20
+    signoff run signoff/tarifa_rf.toml --only mutants
+    signoff run $COPY/tarifa_rf.toml --only mutants
 
-The second configuration is a copy that changes only ``patience``, from 3
-to 20. Both reports::
+The second configuration is a copy made outside the checkout (``$COPY``)
+that changes only ``patience``, from 3 to 20. Both reports::
 
     OPEN  mutants      1 of 2 items passed, 169 s
             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
@@ -37,9 +37,11 @@ survivors). Fix: none; the row stays, its text now names this run.
 Long nets on the paths
 ----------------------
 
-Command, on the r15 build kept at ``/var/cache/tarifa-rf/r15_build``::
+Command, on the build folder of r15, which was kept outside the checkout
+(``$R15_BUILD``), with the check's own files in a new folder beside it
+(``$R16_CHECK``)::
 
-    make correlation BUILD=/var/cache/tarifa-rf/r15_build CHECK_DIR=/var/cache/tarifa-rf/r16_check THREADS=8 -k
+    make correlation BUILD=$R15_BUILD CHECK_DIR=$R16_CHECK THREADS=8 -k
 
 Every figure of r15 came out again, and the new table of the long signal
 nets (30 um and more) on the 500 paths reads::

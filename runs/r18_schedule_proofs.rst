@@ -12,9 +12,10 @@ The mutant bar of the top
 
 Command, from the checkout of commit df323b4 (the RTL, benches and
 configuration of r15; the proof files were not yet committed and are not
-inputs of the function group)::
+inputs of the function group), into a folder of its own outside the
+checkout::
 
-    signoff run signoff/tarifa_rf.toml --only lock,design,bench,coverage,mutants -j 4 --out /var/cache/tarifa-rf/so_top_mut18
+    signoff run signoff/tarifa_rf.toml --only lock,design,bench,coverage,mutants -j 4
 
 Report::
 
@@ -62,7 +63,7 @@ survivors in the fourth read context (11, 14, 18, 19, 22) and the control
 survivors 93, 102 and 106 therefore change no output of the top in
 functional mode (Tarifa-RF verification, section Schedule proofs).
 
-Wrong inputs, each in a folder of its own under ``/tmp`` with
+Wrong inputs, each in a folder of its own outside the checkout, set with
 ``PROOF_BUILD`` and ``PROOF_REPLACE``:
 
 ============================================ ===============================================

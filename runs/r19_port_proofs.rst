@@ -83,7 +83,7 @@ Command, on commit 056096e::
     proof-bank_cover: PASS      369 s
     proof-top_streams: PASS     388 s, PDR
 
-Wrong inputs, each in a folder of its own under ``/tmp`` with
+Wrong inputs, each in a folder of its own outside the checkout, set with
 ``PROOF_BUILD`` and ``PROOF_REPLACE``:
 
 ============================================ ===============================================

@@ -34,8 +34,8 @@ Command, on commit 0e5334d::
 
 The three top tasks alone (``make -j3``) passed in 226 s, 102 s and 8 s.
 
-Wrong inputs, with ``PROOF_BUILD`` and ``PROOF_REPLACE`` in folders of their
-own under ``/tmp``:
+Wrong inputs, each in a folder of its own outside the checkout, set with
+``PROOF_BUILD`` and ``PROOF_REPLACE``:
 
 ============================================ ===============================================
 Input                                        Result
