@@ -57,6 +57,27 @@ $(BUILD)/%/1_synth.v: export SYNTH_THREADS = $(THREADS)
 $(eval $(call synth_level,rf_bank,$(BANK_RTL),))
 $(eval $(call synth_level,tarifa_rf,$(TOP_RTL),rf_bank,rf_crossbar_merge))
 
+# ECO SYNTHESIS
+# A changed copy of a level's RTL, synthesized by the same script with the
+# level's constraints into the change's own folder.
+# $(call synth_change,FOLDER,LEVEL,RTL FILES,BLACK BOXES,KEPT MODULES,READY)
+define synth_change
+$(1)/1_synth.stamp: FORCE $(6)
+	$$(call content_stamp,$(3) constraints/$(2).func.sdc constraints/$(2).common.sdc $(SYNTH_INPUTS),$(GATESYN_VERSION) top=$(2) boxes=$(4) kept=$(5) libs=$$(SYNTH_LIBS) $$(TECH_MACRO_LIBS) dont_use=$$(TECH_DONT_USE))
+
+$(1)/1_synth.v: export SYNTH_TOP = $(2)
+$(1)/1_synth.v: export SYNTH_FILES = $(3)
+$(1)/1_synth.v: export SYNTH_BLACKBOXES = $(4)
+$(1)/1_synth.v: export SYNTH_KEEP_MODULES = $(5)
+$(1)/1_synth.v: export SYNTH_SDC = constraints/$(2).func.sdc
+$(1)/1_synth.v: $(1)/1_synth.stamp $(BUILD)/tech/tech.mk
+	@echo "synthesis of $(2) in $(1)"
+	rm -rf $$(@D)/1_synth.stages
+	$$(GATESYN) tools/synth.tcl $$(@D) > $$(@D)/1_synth.log 2>&1 || { tail -30 $$(@D)/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/1_synth.log
+	@cat $$(@D)/1_synth.cells.txt
+endef
+
 # EQUIVALENCE
 # eqcheck refuses paths through a symbolic link (build/ is one) and inputs in
 # its working folder, so it runs in the bank's real build folder with its
