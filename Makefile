@@ -61,6 +61,7 @@ include tools/tools.mk
 include verify/verify.mk
 -include flow/check.mk
 -include flow/power.mk
+-include flow/eco.mk
 
 # SYNTHESIS
 synth: synth-rf_bank synth-tarifa_rf
