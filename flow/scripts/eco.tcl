@@ -324,29 +324,114 @@ dict for {name net} $touched {
   puts $report "rerouted $name"
 }
 global_route -end_incremental
-lassign [split $signal_layers -] bottom top
 set drc_report [file join $results 7_eco.drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-set markers [count_markers $drc_report]
-if {$markers > 0} {
-  error "$markers router markers left, see $drc_report"
+proc route_touched {} {
+  lassign [split $::signal_layers -] bottom top
+  detailed_route -output_drc $::drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  set markers [count_markers $::drc_report]
+  if {$markers > 0} {
+    error "$markers router markers left, see $::drc_report"
+  }
+  set antenna_violations [check_antennas -report_file [file join $::results 7_eco.antenna.rpt]]
+  if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations after the ECO's route"
+  }
 }
-set antenna_violations [check_antennas -report_file [file join $results 7_eco.antenna.rpt]]
-if {$antenna_violations > 0} {
-  error "$antenna_violations antenna violations after the ECO's route"
-}
+route_touched
 save_stage 7_eco
+
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::results 7_eco.spef]
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+extract_corners
+report_stage_timing "ECO route" [file join $results 7_eco.rpt]
+
+# REPAIR
+# Only when the routed change misses setup at ss, hold at ss or ff, or a
+# slew or capacitance limit. Every start cell and every net that the change
+# did not touch is held, so the repair works on the new and touched nets
+# alone, and those are routed again.
+set limits [scan_enable_lifted {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}]
+if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ss] < 0
+    || [worst_slack -min -corner ff] < 0 || $limits > 0} {
+  set held [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0} {
+      dict set held [$inst getName] 1
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+      lappend held_nets [$net getName]
+    }
+  }
+  foreach name [dict keys $held] {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  foreach name $held_nets {
+    [$block findNet $name] setDoNotTouch 1
+  }
+  global_route -start_incremental
+  scan_enable_lifted {repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin}
+  repair_timing -setup -setup_margin $route_setup_margin
+  unset_dont_use $tech_hold_cells
+  repair_timing -hold -hold_margin $route_hold_margin
+  set_dont_use $tech_dont_use
+  foreach name $held_nets {
+    [$block findNet $name] setDoNotTouch 0
+  }
+  foreach name [dict keys $held] {
+    [$block findInst $name] setDoNotTouch 0
+  }
+
+  foreach inst [$block getInsts] {
+    if {[dict exists $held [$inst getName]]} {
+      if {[$inst isPlaced]} {
+        $inst setPlacementStatus LOCKED
+      }
+    } elseif {[lsearch -exact $new_cells $inst] < 0} {
+      lappend new_cells $inst
+      puts $report "added by repair [$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  detailed_placement
+  dict for {name value} $status {
+    [$block findInst $name] setPlacementStatus $value
+  }
+  check_placement
+  global_connect
+
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        puts $report "rerouted [$net getName]"
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  route_touched
+  save_stage 7_eco
+  extract_corners
+  report_stage_timing "ECO route after repair" [file join $results 7_eco.rpt]
+}
 
 # SUMMARY
 close $report
 puts [format "ECO %s: %d cells added, %d logic cells removed, %d nets rerouted, %d cells before, %d after" \
   $eco_prefix [llength $new_cells] $removed [dict size $touched] $start_cells [llength [$block getInsts]]]
-
-# TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $results 7_eco.spef]
-write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-report_stage_timing "ECO route" [file join $results 7_eco.rpt]
