@@ -189,3 +189,75 @@ testbench (``+test=NAME``) unless another check is named.
        The top's harness held ``test_mode`` low until run r20, which freed
        it.
      - ``make schedule-proof`` (runs r18 to r20).
+
+Release 1.1
+-----------
+
+The plan of release 1.1, which clears ``wb_error`` by configuration item 2
+as a functional ECO on the routed top of release 1.0, had the same kind of
+review. The timing of the clear (low from *a* + 2, and a set in the clear's
+cycle wins) was worked through and held. Rows 20 to 24 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The finishing step fills every row, so the start database has no
+       free site in the west column. Placing the new gates with every start
+       cell locked finds no legal site, and removing all fill makes every
+       fill cell a removed start cell.
+     - serious
+     - The ECO stage removes only the fill and decap cells under each new
+       gate, at the nearest stretch of fill to the gate's loads, locks every
+       other start cell, and fills the rest again. The removed cells are
+       listed under ``except`` in the ECO's ``[frozen]`` table with their
+       reason.
+     - the ``frozen`` check of the ECO's sign-off run, with its figures of
+       cells added, removed and moved and nets rerouted (run r23).
+   * - 21
+     - Changing only the synthesized netlist leaves the RTL and bench
+       checks on the released RTL and vectors, which expect ``wb_error`` to
+       stay high after a clear. Patching ``rtl/`` in place instead
+       synthesizes release 1.0 anew and loses its start database.
+     - serious
+     - The change lives in ``eco/clear_error`` as patches that make applies
+       to copies in the build folder, and its sign-off configuration names
+       its own design file with the patched RTL, model and vectors.
+       ``rtl/``, ``model/`` and ``tests/cases/vectors`` stay as released.
+     - the rtl, equiv, bench, coverage and mutants checks of the ECO's
+       sign-off run (run r23), and ``make signoff`` of release 1.0 with its
+       recorded figures (run r22).
+   * - 22
+     - Release 1.0 rebuilds identically, so a bound of run-to-run noise on
+       setup and hold is 0 ps, while the ECO routes nets again beside the
+       top's worst path in the west column.
+     - minor
+     - An allowance of 5 ps on setup at SS and hold at FF against release
+       1.0, with every limit met.
+     - the before-and-after table of run r23.
+   * - 23
+     - A clear accepted in cycle *s*, at whose end reset is first sampled
+       low, still acts from *s* + 2, since the design runs on until
+       *s* + 5. A bench written from a note that says every packet from *s*
+       on is lost expects ``wb_error`` high until *s* + 5.
+     - minor
+     - The interface note states that a clear accepted in *s* to *s* + 3
+       acts from *a* + 2 and that ``wb_error`` is low from *s* + 6 in every
+       case.
+     - run ``reset`` of the ECO's vectors (a clear in each of cycles *s* to
+       *s* + 3).
+   * - 24
+     - The start top is SIGNOFF OPEN on its mutant row, and the new decode
+       adds mutants (item 2 read as 3, the clear winning over a set) that
+       only new cases can catch.
+     - minor
+     - The ECO has its own sign-off name and pending rows, and new cases in
+       the ECO's vectors must catch every mutant in the changed lines.
+     - the ECO's mutant check, read for the changed lines, and
+       ``make eco-hand-mutants`` (a hand-made mutant of each changed line).

@@ -202,9 +202,11 @@ Port                         Around reset
                              resumes, and later beats are lost
 ``wb_valid``, ``wb_data``    beats up to cycle 4 after release are ignored, and
                              from cycle 5 on are tagged as usual
-``wb_error``                 a stray beat up to cycle *s* + 3 still sets it, it
-                             is low from *s* + 6, and only a stray beat from
-                             cycle 5 on sets it again
+``wb_error``                 a stray beat up to cycle *s* + 3 still sets it, a
+                             clear accepted in *s* to *s* + 3 still clears it
+                             from two cycles after its handshake (release
+                             1.1), it is low from *s* + 6, and only a stray
+                             beat from cycle 5 on sets it again
 ``scan_out``                 not defined around reset
 ============================ =====================================================
 
@@ -240,8 +242,9 @@ handshake, and the eight beats follow *k* cycles apart.
 
 Configuration packets (``iss_cfg`` high) enter no queue. With ``iss_dst`` = 0
 the packet sets the lane rotation of warp ``iss_warp`` to ``iss_mask[2:0]``,
-with ``iss_dst`` = 1 it sets uniform detection to ``iss_mask[0]``, and other
-values do nothing. A setting applies to every packet accepted after it, and
+with ``iss_dst`` = 1 it sets uniform detection to ``iss_mask[0]``, from
+release 1.1 ``iss_dst`` = 2 clears ``wb_error``, and other values do
+nothing. A setting applies to every packet accepted after it, and
 an instruction keeps the settings of its own handshake for its operands and
 its write-back. After reset every rotation is 0 and detection is off.
 
@@ -252,9 +255,14 @@ acceptance, at most one beat a cycle and with any gap between beats. An
 entry is free in the cycle after its eighth beat.
 
 A beat that finds no instruction pending is dropped, and ``wb_error`` goes
-high two cycles later and stays high until the next reset. The chip should
-treat it as a fault of the scheduler or the ALU, since the block cannot tell
-which beat went astray.
+high two cycles later. The chip should treat it as a fault of the scheduler
+or the ALU, since the block cannot tell which beat went astray. In release
+1.0 the flag stays high until the next reset. From release 1.1 a
+configuration packet with ``iss_dst`` = 2 clears it from two cycles after its
+handshake, without a reset and without losing the instructions in flight. A
+stray beat in the clear's own handshake cycle is kept, and one in any later
+cycle sets the flag again two cycles after it. The clear takes a configuration slot, so the
+next packet may follow two cycles later.
 
 A read accepted in the cycle after the last write-back beat of its register
 sees the new value. A read accepted during that write-back may return a mix

@@ -33,7 +33,8 @@ Unit                         Level    Job
 ============================ ======== =====================================================
 issue register and arbiter   top      registered ``iss_ready``, bank decode, conflict degree,
                                       stream positions, issue spacing, command registers
-configuration decode         top      16 warp rotations and the detection enable
+configuration decode         top      16 warp rotations, the detection enable, and the
+                                      clear of ``wb_error`` (release 1.1)
 destination queue            top      8 entries in issue order (warp, destination, mask,
                                       rotation, detection enable)
 write-back input             top      pin registers, tag from the queue head, broadcast to
@@ -370,3 +371,52 @@ Power
   3.01 to 3.04 mW (2.87 mW internal, 0.01 to 0.04 mW switching, 0.13 mW
   leakage), 24.2 of the bank's 27.2 mW (run r15). Up to run r12 the sign-off power run
   added 2.5 mW to each SRAM on top of that, and each bank counted 46.4 mW.
+
+Release 1.1
+-----------
+
+Release 1.1 lets integration clear ``wb_error`` in service. Until then the
+flag held until reset, and a reset drops every instruction in flight.
+Configuration item 2 now clears it. The decode reads the packet register in
+the cycle after the handshake, as it does for items 0 and 1, so the clear
+takes effect two cycles after the handshake and no register is added. A
+dropped beat in the clear's cycle sets the flag in that same edge and wins.
+The interface note gives the cycles (sections Configuration packets, Error
+flag and Reset).
+
+Only the configuration decode (``rf_config``) and the next state of
+``wb_error`` (``rf_writeback``) change. No register, port, pin, clock or scan
+cell is added or removed, and the banks are those of release 1.0.
+
+The change is made as a functional ECO on the routed top of release 1.0,
+because both levels were laid out and signed off when it was asked for. The
+released RTL, model, vectors and flow stay as they are, so that make still
+builds release 1.0 and its figures. The change lives in ``eco/clear_error``:
+
+================================ =============================================
+File                             Content
+================================ =============================================
+``rtl.patch``                    the RTL change, applied by make to a copy
+``eco.tcl``                      the changed registers and the new cells' names
+``design.json``                  the design file of release 1.1 (patched RTL,
+                                 model and vectors)
+``tarifa_rf_clear_error.toml``   its sign-off configuration, with the
+                                 ``[frozen]`` table against release 1.0
+================================ =============================================
+
+The model change and the bench cases are patches in the same folder, and
+the vectors that the patched model writes are in ``tests/cases/clear_error``.
+Sign-off rows that stay open for release 1.1 stand in ``signoff/pending``
+under the configuration's name, ``tarifa_rf_clear_error``.
+
+``make eco`` synthesizes the patched RTL with the top's synthesis script and
+constraints, reads the fan-in cone of each changed register's next state
+from the new netlist, and copies it into the routed database of release 1.0,
+where the registers keep their names. The old gates that then drive nothing
+are removed. Each new gate takes the nearest stretch of fill or decap cells
+to the pins that it connects, only the cells under it are removed, and every
+other start cell stays locked. The touched nets lose their wires and are
+routed again, and the top's finishing step fills the rows and connects the
+supplies. A repair round on the new and touched nets alone runs only when
+the routed change misses a limit.
+
