@@ -97,3 +97,31 @@ $(ECO_BUILD)/6_final.%.spef: $(ECO_BUILD)/6_final.views.stamp $(ECO_BUILD)/6_fin
 .PHONY: eco eco-synth
 eco-synth: $(ECO_BUILD)/1_synth.v
 eco: $(ECO_BUILD)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/6_final.$(corner).spef)
+
+# PICTURES
+# The change's region in the release's layout and in the ECO's, with only
+# the wires of the nets that the change touched. Committed with this rule as
+# their generator.
+ECO_PICTURE_RESOLUTION ?= 0.05
+
+$(ECO_BUILD)/picture.nets: $(ECO_BUILD)/7_eco.odb
+	awk '$$1 == "rerouted" { print $$2 }' $(ECO_BUILD)/7_eco.changes.txt > $@
+	test -s $@
+
+# $(call eco_picture,DEF,PNG)
+eco_picture = LEF_FILES="$(flow_lefs.$(ECO_LEVEL))" PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+  PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION) PICTURE_NETS=$(ECO_BUILD)/picture.nets \
+  PICTURE_AREA="$$(awk '$$1 == "region" { print $$2, $$3, $$4, $$5 }' $(ECO_BUILD)/7_eco.changes.txt)" \
+  QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(2).log 2>&1 \
+  || { tail -n 20 $(2).log; exit 1; }; test -s $(2)
+
+doc/images/eco_$(ECO)_before.png: $(ECO_START)/6_final.def $(ECO_BUILD)/picture.nets $(FLOW_SCRIPTS)/picture.tcl
+	grep -q "^region " $(ECO_BUILD)/7_eco.changes.txt
+	$(call eco_picture,$(ECO_START)/6_final.def,$@)
+
+doc/images/eco_$(ECO)_after.png: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/picture.nets $(FLOW_SCRIPTS)/picture.tcl
+	grep -q "^region " $(ECO_BUILD)/7_eco.changes.txt
+	$(call eco_picture,$(ECO_BUILD)/6_final.def,$@)
+
+.PHONY: eco-pictures
+eco-pictures: doc/images/eco_$(ECO)_before.png doc/images/eco_$(ECO)_after.png

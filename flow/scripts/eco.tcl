@@ -432,6 +432,23 @@ if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ss] < 0
 }
 
 # SUMMARY
+# The region of the new cells, 8 um around them, for pictures of the change.
+set box [[lindex $new_cells 0] getBBox]
+set x0 [$box xMin]
+set y0 [$box yMin]
+set x1 [$box xMax]
+set y1 [$box yMax]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set x0 [expr {min($x0, [$box xMin])}]
+  set y0 [expr {min($y0, [$box yMin])}]
+  set x1 [expr {max($x1, [$box xMax])}]
+  set y1 [expr {max($y1, [$box yMax])}]
+}
+set die [$block getDieArea]
+puts $report [format "region %.2f %.2f %.2f %.2f" \
+  [um [expr {max([$die xMin], $x0 - 8 * [dbu])}]] [um [expr {max([$die yMin], $y0 - 8 * [dbu])}]] \
+  [um [expr {min([$die xMax], $x1 + 8 * [dbu])}]] [um [expr {min([$die yMax], $y1 + 8 * [dbu])}]]]
 close $report
 puts [format "ECO %s: %d cells added, %d logic cells removed, %d nets rerouted, %d cells before, %d after" \
   $eco_prefix [llength $new_cells] $removed [dict size $touched] $start_cells [llength [$block getInsts]]]

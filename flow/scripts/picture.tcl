@@ -20,4 +20,28 @@ set resolution [expr {min(0.15, $width / 1000.0)}]
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution {*}$hidden $::env(PICTURE_PNG)
+
+# DETAIL
+# A window in um, and the cells whose names match a pattern highlighted.
+set window {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) != ""} {
+  set window [list -area $::env(PICTURE_AREA)]
+}
+# Only the wires of the nets named in PICTURE_NETS, one a line, are drawn.
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) != ""} {
+  set channel [open $::env(PICTURE_NETS)]
+  set shown [dict create]
+  foreach name [split [read $channel] "\n"] {
+    if {$name != ""} {
+      dict set shown $name 1
+    }
+  }
+  close $channel
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $shown [$net getName]] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set hidden [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+}
+save_image -resolution $resolution {*}$window {*}$hidden $::env(PICTURE_PNG)
