@@ -58,6 +58,7 @@ include tools/tools.mk
 -include flow/finish.mk
 -include tb/tb.mk
 -include tb/rf_bank.mk
+-include tb/eco.mk
 include verify/verify.mk
 -include flow/check.mk
 -include flow/power.mk
@@ -73,7 +74,7 @@ clean-synth:
 
 # CONTINUOUS INTEGRATION
 # The model's tests and vectors, the testbench, coverage and mutants at both
-# levels, the schedule check and proofs, the bank's equivalence, both levels' flow
+# levels and of the release's ECO, the schedule check and proofs, the bank's equivalence, both levels' flow
 # through placement, the floorplan, SLVT, reset X and scan shift checks and
 # the early sign-off runs on the placed layouts.
 SIGNOFF ?= signoff
@@ -84,6 +85,9 @@ ci:
 	$(MAKE) vectors-check
 	$(SIGNOFF) run signoff/tarifa_rf.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/rf_bank.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-vectors-check eco-model-test eco-design-check
+	$(MAKE) eco-rtl eco-model eco-bench
+	$(SIGNOFF) run $(ECO_SIGNOFF) --only design,bench,coverage,mutants
 	$(MAKE) schedule-check
 	$(MAKE) -j4 schedule-proof
 	$(MAKE) place
@@ -99,7 +103,8 @@ ci:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, bank
-# first, and the project's own checks. Every step runs even when an earlier
+# first, and the project's own checks, then the same for the ECO of the
+# latest release on the routed top. Every step runs even when an earlier
 # one fails, so that one call lists all the misses; the target fails if any
 # step did.
 SIGNOFF_STEPS = \
@@ -113,7 +118,10 @@ SIGNOFF_STEPS = \
   "$(MAKE) reset-x reset-x-netlist" \
   "$(MAKE) -j4 schedule-proof" \
   "$(MAKE) scan-shift SCAN_BANK_NETLIST=$(BUILD)/rf_bank/6_final.v SCAN_TOP_NETLIST=$(BUILD)/tarifa_rf/6_final.v" \
-  "$(MAKE) -k flat-timing correlation"
+  "$(MAKE) -k flat-timing correlation" \
+  "$(MAKE) eco-rtl eco-model eco-bench eco" \
+  "$(SIGNOFF) run $(ECO_SIGNOFF)" \
+  "$(MAKE) views checks-eco"
 
 .PHONY: signoff
 signoff:

@@ -8,6 +8,7 @@ ECO_LEVEL ?= tarifa_rf
 ECO_DIR = eco/$(ECO)
 ECO_BUILD = $(BUILD)/eco/$(ECO)
 ECO_START = $(BUILD)/$(ECO_LEVEL)
+ECO_SIGNOFF = $(ECO_DIR)/tarifa_rf_$(ECO).toml
 
 # CHANGED RTL
 # The level's RTL is copied in its reading order and the patch applied to
@@ -112,8 +113,8 @@ $(ECO_BUILD)/picture.nets: $(ECO_BUILD)/7_eco.odb
 eco_picture = LEF_FILES="$(flow_lefs.$(ECO_LEVEL))" PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
   PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION) PICTURE_NETS=$(ECO_BUILD)/picture.nets \
   PICTURE_AREA="$$(awk '$$1 == "region" { print $$2, $$3, $$4, $$5 }' $(ECO_BUILD)/7_eco.changes.txt)" \
-  QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(2).log 2>&1 \
-  || { tail -n 20 $(2).log; exit 1; }; test -s $(2)
+  QT_QPA_PLATFORM=offscreen $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(ECO_BUILD)/$(notdir $(2)).log 2>&1 \
+  || { tail -n 20 $(ECO_BUILD)/$(notdir $(2)).log; exit 1; }; test -s $(2)
 
 doc/images/eco_$(ECO)_before.png: $(ECO_START)/6_final.def $(ECO_BUILD)/picture.nets $(FLOW_SCRIPTS)/picture.tcl
 	grep -q "^region " $(ECO_BUILD)/7_eco.changes.txt
