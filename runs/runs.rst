@@ -339,3 +339,23 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - n/m
      - n/m
      - n/m
+   * - r22
+     - 1c10dc3
+     - rf_bank
+     - ``make signoff`` after the constraint notes, rebuilt from synthesis (PASS)
+     - +137.9
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r22
+     - 1c10dc3
+     - tarifa_rf
+     - the same run, the top's views from the new bank (OPEN: mutants); flat timing and correlation not run
+     - +56.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
