@@ -215,9 +215,11 @@ cycle wins) was worked through and held. Rows 20 to 24 are its faults.
      - serious
      - The ECO stage removes only the fill and decap cells under each new
        gate, at the nearest stretch of fill to the gate's loads, locks every
-       other start cell, and fills the rest again. The removed cells are
-       listed under ``except`` in the ECO's ``[frozen]`` table with their
-       reason.
+       other start cell, and fills the rest again. The removed logic cell
+       is listed under ``except`` in the ECO's ``[frozen]`` table with its
+       reason, and the removed fill and decap cells in the stage's change
+       list, since the sign-off check does not count fill as a start cell
+       and refuses names that match no change (run r23).
      - the ``frozen`` check of the ECO's sign-off run, with its figures of
        cells added, removed and moved and nets rerouted (run r23).
    * - 21
