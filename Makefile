@@ -120,8 +120,12 @@ SIGNOFF_STEPS = \
   "$(MAKE) scan-shift SCAN_BANK_NETLIST=$(BUILD)/rf_bank/6_final.v SCAN_TOP_NETLIST=$(BUILD)/tarifa_rf/6_final.v" \
   "$(MAKE) -k flat-timing correlation" \
   "$(MAKE) eco-rtl eco-model eco-bench eco" \
-  "$(SIGNOFF) run $(ECO_SIGNOFF)" \
+  "$(SIGNOFF) run $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS)" \
   "$(MAKE) views checks-eco"
+
+# ECO_SIGNOFF_FLAGS=--record writes the ECO's figures into runs/signoff.csv,
+# once, after a change that moves them.
+ECO_SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:

@@ -359,3 +359,13 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r23
+     - 4518f0a
+     - tarifa_rf (ECO clear_error)
+     - ``make eco`` on the routed top of release 1.0 and its sign-off (FAIL: frozen except list, levels, record; OPEN: mutants)
+     - +55.5
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
