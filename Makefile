@@ -63,6 +63,8 @@ include verify/verify.mk
 -include flow/check.mk
 -include flow/power.mk
 -include flow/eco.mk
+-include flow/eco_views.mk
+-include flow/eco_checks.mk
 
 # SYNTHESIS
 synth: synth-rf_bank synth-tarifa_rf

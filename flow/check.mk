@@ -21,36 +21,47 @@ require_files = for file in $(1); do test -s $$file || { echo "$@: $$file is mis
 require_newer = test ! $(2) -nt $(1) || { echo "$@: $(1) is older than $(2)"; exit 1; }
 
 # $(call require_routed,LEVEL)
-require_routed = grep -qx "finish from 7_route" $(BUILD)/$(1)/6_final.stamp \
-  || { echo "$@: $(BUILD)/$(1)/6_final is not finished from the routed database"; exit 1; }
+require_routed = $(call require_finished,$(BUILD)/$(1),7_route)
+
+# $(call require_finished,FOLDER,STAGE)
+require_finished = grep -qx "finish from $(2)" $(1)/6_final.stamp \
+  || { echo "$@: $(1)/6_final is not finished from the routed database"; exit 1; }
 
 # FLAT TIMING
 # The top and every bank are read as netlists with their own extracted
 # wires. Setup is judged in the slow session, hold in the fast one, and the
-# spread of clock arrival at every register and SRAM in both.
+# spread of clock arrival at every register and SRAM in both. The top's
+# results are read from CHECK_TOP_BUILD, finished from CHECK_TOP_FINISH, so
+# that a later release of the top is checked against the same banks.
+CHECK_TOP_BUILD ?= $(BUILD)/tarifa_rf
+CHECK_TOP_FINISH ?= 7_route
+flat_build.rf_bank = $(BUILD)/rf_bank
+flat_build.tarifa_rf = $(CHECK_TOP_BUILD)
+flat_finish.rf_bank = 7_route
+flat_finish.tarifa_rf = $(CHECK_TOP_FINISH)
 flat_libs.ss = $(TECH_LIB_SS) $(TECH_MACRO_LIBS)
 flat_libs.ff = $(TECH_LIB_FF) $(TECH_MACRO_LIBS)
 flat_netlists.rf_bank = $(BUILD)/rf_bank/6_final.v
-flat_netlists.tarifa_rf = $(BUILD)/rf_bank/6_final.v $(BUILD)/tarifa_rf/6_final.v
+flat_netlists.tarifa_rf = $(BUILD)/rf_bank/6_final.v $(CHECK_TOP_BUILD)/6_final.v
 flat_block.rf_bank =
 flat_block.tarifa_rf = rf_bank
 flat_block_clock = clk
 
 # $(call flat_inputs,LEVEL,CORNER)
-flat_inputs = $(flat_netlists.$(1)) $(BUILD)/$(1)/6_final.$(2).spef constraints/$(1).func.sdc \
+flat_inputs = $(flat_netlists.$(1)) $(flat_build.$(1))/6_final.$(2).spef constraints/$(1).func.sdc \
   $(if $(flat_block.$(1)),$(BUILD)/rf_bank/6_final.$(2).spef)
 
 # $(call flat_run,LEVEL,CORNER)
 define flat_run
 @$(call require_files,$(call flat_inputs,$(1),$(2)))
-@$(call require_routed,$(1))
-@$(call require_newer,$(BUILD)/$(1)/6_final.$(2).spef,$(BUILD)/$(1)/6_final.v)
+@$(call require_finished,$(flat_build.$(1)),$(flat_finish.$(1)))
+@$(call require_newer,$(flat_build.$(1))/6_final.$(2).spef,$(flat_build.$(1))/6_final.v)
 @$(call require_newer,$(BUILD)/rf_bank/6_final.$(2).spef,$(BUILD)/rf_bank/6_final.v)
 @mkdir -p $(CHECK_DIR)/flat
 @echo "flat timing of $(1) at $(2)"
 @status=0; FLAT_TOP=$(1) FLAT_CORNER=$(2) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
   FLAT_REPORT=$(CHECK_DIR)/flat/$(1).$(2).rpt LIB_FILES="$(flat_libs.$(2))" \
-  FLAT_NETLISTS="$(flat_netlists.$(1))" FLAT_SPEF=$(BUILD)/$(1)/6_final.$(2).spef \
+  FLAT_NETLISTS="$(flat_netlists.$(1))" FLAT_SPEF=$(flat_build.$(1))/6_final.$(2).spef \
   FLAT_BLOCK=$(flat_block.$(1)) FLAT_BLOCK_CLOCK=$(flat_block_clock) FLAT_BLOCK_SPEF=$(BUILD)/rf_bank/6_final.$(2).spef \
   FLAT_SRAM=$(CHECK_SRAM) \
   SDC_FILE=constraints/$(1).func.sdc \

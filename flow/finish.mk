@@ -108,14 +108,32 @@ HANDOFF_SDC = $(HANDOFF)/constraints
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_LEVELS = rf_bank tarifa_rf
 
+# HAND-OFF UNITS
+# A unit is one set of a level's results and the folder its views go to.
+# Each level is a unit by its own name, read from $(BUILD)/LEVEL and handed
+# off to $(HANDOFF)/LEVEL. A later release of a level is another unit, which
+# sets unit_design.UNIT, unit_results.UNIT, unit_handoff.UNIT,
+# unit_readback.UNIT and unit_logs.UNIT.
+unit_design = $(or $(unit_design.$(1)),$(1))
+unit_results = $(or $(unit_results.$(1)),$(BUILD)/$(1))
+unit_handoff = $(or $(unit_handoff.$(1)),$(HANDOFF)/$(1))
+unit_readback = $(or $(unit_readback.$(1)),$(READBACK))
+unit_logs = $(or $(unit_logs.$(1)),$(HANDOFF_LOGS))
+
+# $(call handoff_rules,MACRO,UNIT)
+# MACRO is given the unit, its design, its view folder and its read-back folder.
+handoff_rules = $(eval $(call $(1),$(2),$(call unit_design,$(2)),$(call unit_handoff,$(2)),$(call unit_readback,$(2))))
+
 handoff_views = gds lef v $(foreach corner,$(VIEW_CORNERS),$(corner).lib $(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(mode).sdc)
 handoff_copied.rf_bank = gds lef v $(foreach corner,$(VIEW_CORNERS),$(corner).lib $(corner).spef)
 handoff_copied.tarifa_rf = gds v $(foreach corner,$(VIEW_CORNERS),$(corner).spef)
-handoff_source = $(BUILD)/$(1)/$(if $(filter %.lib,$(2)),$(1).$(2),6_final.$(2))
-handoff_files = $(foreach view,$(handoff_views),$(HANDOFF)/$(1)/$(1).$(view))
+handoff_view = $(call unit_handoff,$(1))/$(call unit_design,$(1)).$(2)
+handoff_source = $(call unit_results,$(1))/$(if $(filter %.lib,$(2)),$(call unit_design,$(1)).$(2),6_final.$(2))
+handoff_files = $(addprefix $(call unit_handoff,$(1))/$(call unit_design,$(1)).,$(handoff_views))
 
+# $(call handoff_copy,UNIT,VIEW)
 define handoff_copy
-$(HANDOFF)/$(1)/$(1).$(2): $(call handoff_source,$(1),$(2))
+$(call handoff_view,$(1),$(2)): $(call handoff_source,$(1),$(2))
 	mkdir -p $$(@D)
 	cp $$< $$@
 	test -s $$@
@@ -128,38 +146,43 @@ $(HANDOFF_SDC)/%.sdc: constraints/%.sdc
 	! grep -n 'set_driving_cell' $@
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_SDC)/$(level).$(mode).sdc: $(HANDOFF_SDC)/$(level).common.sdc)))
 
-# $(call handoff_session,LEVEL,CORNER,LOG,SETTINGS)
-handoff_session = test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }; mkdir -p $(HANDOFF_LOGS); \
-  DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) TECH_TCL=$(TECH_TCL) LEF_FILES="$(flow_lefs.$(1))" \
-  LIB_FILES="$(call view_libs,$(1),$(2))" VIEWS_PROPAGATED=$(call finish_propagated,$(1)) VIEWS_CORNER=$(2) \
-  VIEWS_PARASITICS=$(BUILD)/$(1)/6_final.$(2).spef VIEWS_REPORT=$(HANDOFF_LOGS)/$(3).rpt $(4) \
-  $(PNR_RUN) $(FLOW_SCRIPTS)/views.tcl > $(HANDOFF_LOGS)/$(3).log 2>&1 || { tail -n 40 $(HANDOFF_LOGS)/$(3).log; exit 1; }; \
-  ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(HANDOFF_LOGS)/$(3).log
+# $(call handoff_session,UNIT,CORNER,LOG,SETTINGS)
+handoff_session = test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }; mkdir -p $(call unit_logs,$(1)); \
+  DESIGN=$(call unit_design,$(1)) RESULTS_DIR=$(call unit_results,$(1)) TECH_TCL=$(TECH_TCL) \
+  LEF_FILES="$(flow_lefs.$(call unit_design,$(1)))" LIB_FILES="$(call view_libs,$(call unit_design,$(1)),$(2))" \
+  VIEWS_PROPAGATED=$(call finish_propagated,$(1)) VIEWS_CORNER=$(2) VIEWS_PARASITICS=$(call unit_results,$(1))/6_final.$(2).spef \
+  VIEWS_REPORT=$(call unit_logs,$(1))/$(3).rpt $(4) $(PNR_RUN) $(FLOW_SCRIPTS)/views.tcl > $(call unit_logs,$(1))/$(3).log 2>&1 \
+  || { tail -n 40 $(call unit_logs,$(1))/$(3).log; exit 1; }; \
+  ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(call unit_logs,$(1))/$(3).log
 
-handoff_inputs = $(BUILD)/$(1)/6_final.views.stamp $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.$(2).spef \
-  $(call view_libs,$(1),$(2))
+handoff_inputs = $(addprefix $(call unit_results,$(1))/6_final.,views.stamp odb $(2).spef) \
+  $(call view_libs,$(call unit_design,$(1)),$(2))
 
 define handoff_constraints
-$(HANDOFF)/$(1)/$(1).%.sdc: $(call handoff_inputs,$(1),ss) $(HANDOFF_SDC)/$(1).%.sdc
+$(3)/$(2).%.sdc: $(call handoff_inputs,$(1),ss) $(HANDOFF_SDC)/$(2).%.sdc
 	@echo "$$* constraints of $(1)"
 	mkdir -p $$(@D)
-	$$(call handoff_session,$(1),ss,$(1).$$*.sdc,VIEWS_SDC=$(HANDOFF_SDC)/$(1).$$*.sdc VIEWS_SDC_OUT=$$@)
+	$$(call handoff_session,$(1),ss,$(2).$$*.sdc,VIEWS_SDC=$(HANDOFF_SDC)/$(2).$$*.sdc VIEWS_SDC_OUT=$$@)
 	test -s $$@
 	! grep -n 'set_driving_cell' $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_constraints,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(call handoff_rules,handoff_constraints,$(level)))
 
-$(HANDOFF)/tarifa_rf/tarifa_rf.%.lib: $(call handoff_inputs,tarifa_rf,%) $(HANDOFF_SDC)/tarifa_rf.func.sdc
-	@echo "$* timing view of tarifa_rf"
-	mkdir -p $(@D)
-	$(call handoff_session,tarifa_rf,$*,tarifa_rf.$*.lib,VIEWS_SDC=$(HANDOFF_SDC)/tarifa_rf.func.sdc VIEWS_LIB=$@)
-	test -s $@
+# The top's timing views and abstract.
+define handoff_top
+$(3)/$(2).%.lib: $(call handoff_inputs,$(1),%) $(HANDOFF_SDC)/$(2).func.sdc
+	@echo "$$* timing view of $(1)"
+	mkdir -p $$(@D)
+	$$(call handoff_session,$(1),$$*,$(2).$$*.lib,VIEWS_SDC=$(HANDOFF_SDC)/$(2).func.sdc VIEWS_LIB=$$@)
+	test -s $$@
 
-$(HANDOFF)/tarifa_rf/tarifa_rf.lef: $(call handoff_inputs,tarifa_rf,ss) $(HANDOFF_SDC)/tarifa_rf.func.sdc
-	@echo "abstract of tarifa_rf"
-	mkdir -p $(@D)
-	$(call handoff_session,tarifa_rf,ss,tarifa_rf.lef,VIEWS_SDC=$(HANDOFF_SDC)/tarifa_rf.func.sdc VIEWS_LEF=$@)
-	test -s $@
+$(3)/$(2).lef: $(call handoff_inputs,$(1),ss) $(HANDOFF_SDC)/$(2).func.sdc
+	@echo "abstract of $(1)"
+	mkdir -p $$(@D)
+	$$(call handoff_session,$(1),ss,$(2).lef,VIEWS_SDC=$(HANDOFF_SDC)/$(2).func.sdc VIEWS_LEF=$$@)
+	test -s $$@
+endef
+$(call handoff_rules,handoff_top,tarifa_rf)
 
 # READ-BACK
 # Each view is read once by a tool that uses it. The top's netlist links
@@ -180,64 +203,65 @@ readback_verdict = grep -E "^(read-back|READ-BACK)" $(1) || tail -n 20 $(1); \
 # $(call require_views,FILES)
 require_views = for file in $(1); do test -s $$file || { echo "$@: $$file is missing or empty"; exit 1; }; done
 
+# $(call readback_level,UNIT,DESIGN,VIEW FOLDER,READ-BACK FOLDER)
 define readback_level
-$(READBACK)/$(1).%.timing.rpt: $(HANDOFF)/$(1)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc) $(FLOW_SCRIPTS)/readback_timing.tcl \
-    $(if $(filter tarifa_rf,$(1)),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/rf_bank/rf_bank.$(corner).lib))
-	@$$(call require_views,$(call handoff_files,$(1)) $$(call readback_libs,$(1),$$(word 1,$$(subst ., ,$$*))))
+$(4)/$(2).%.timing.rpt: $(3)/$(2).v $(foreach corner,$(VIEW_CORNERS),$(3)/$(2).$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(3)/$(2).$(mode).sdc) $(FLOW_SCRIPTS)/readback_timing.tcl \
+    $(if $(filter tarifa_rf,$(2)),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/rf_bank/rf_bank.$(corner).lib))
+	@$$(call require_views,$(call handoff_files,$(1)) $$(call readback_libs,$(2),$$(word 1,$$(subst ., ,$$*))))
 	@mkdir -p $$(@D)
-	@status=0; READBACK_LEVEL=$(1) READBACK_CORNER=$$(word 1,$$(subst ., ,$$*)) READBACK_MODE=$$(word 2,$$(subst ., ,$$*)) \
-	  LIB_FILES="$$(call readback_libs,$(1),$$(word 1,$$(subst ., ,$$*)))" READBACK_PHYSICAL="$$(READBACK_PHYSICAL)" \
-	  READBACK_NETLIST=$(HANDOFF)/$(1)/$(1).v READBACK_SPEF=$(HANDOFF)/$(1)/$(1).$$(word 1,$$(subst ., ,$$*)).spef \
-	  READBACK_SDC=$(HANDOFF)/$(1)/$(1).$$(word 2,$$(subst ., ,$$*)).sdc READBACK_REPORT=$$@ \
+	@status=0; READBACK_LEVEL=$(2) READBACK_CORNER=$$(word 1,$$(subst ., ,$$*)) READBACK_MODE=$$(word 2,$$(subst ., ,$$*)) \
+	  LIB_FILES="$$(call readback_libs,$(2),$$(word 1,$$(subst ., ,$$*)))" READBACK_PHYSICAL="$$(READBACK_PHYSICAL)" \
+	  READBACK_NETLIST=$(3)/$(2).v READBACK_SPEF=$(3)/$(2).$$(word 1,$$(subst ., ,$$*)).spef \
+	  READBACK_SDC=$(3)/$(2).$$(word 2,$$(subst ., ,$$*)).sdc READBACK_REPORT=$$@ \
 	  $$(READBACK_STA) -no_splash -threads $$(THREADS) -exit $(FLOW_SCRIPTS)/readback_timing.tcl \
-	  > $(READBACK)/$(1).$$*.timing.log 2>&1 || status=$$$$?; \
-	  $$(call readback_verdict,$(READBACK)/$(1).$$*.timing.log,$$$$status)
+	  > $(4)/$(2).$$*.timing.log 2>&1 || status=$$$$?; \
+	  $$(call readback_verdict,$(4)/$(2).$$*.timing.log,$$$$status)
 
-$(READBACK)/$(1).%.liberty.rpt: $(HANDOFF)/$(1)/$(1).%.lib $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).func.sdc \
+$(4)/$(2).%.liberty.rpt: $(3)/$(2).%.lib $(3)/$(2).v $(3)/$(2).func.sdc \
     $(FLOW_SCRIPTS)/readback_liberty.tcl $(FLOW_SCRIPTS)/readback_ports.tcl
 	@$$(call require_views,$(call handoff_files,$(1)))
 	@mkdir -p $$(@D)
-	@status=0; READBACK_LEVEL=$(1) READBACK_CORNER=$$* READBACK_LIB=$(HANDOFF)/$(1)/$(1).$$*.lib \
-	  READBACK_NETLIST=$(HANDOFF)/$(1)/$(1).v READBACK_SDC=$(HANDOFF)/$(1)/$(1).func.sdc \
-	  READBACK_WRAPPER=$(READBACK)/$(1).$$*.wrapper.v READBACK_REPORT=$$@ \
+	@status=0; READBACK_LEVEL=$(2) READBACK_CORNER=$$* READBACK_LIB=$(3)/$(2).$$*.lib \
+	  READBACK_NETLIST=$(3)/$(2).v READBACK_SDC=$(3)/$(2).func.sdc \
+	  READBACK_WRAPPER=$(4)/$(2).$$*.wrapper.v READBACK_REPORT=$$@ \
 	  $$(READBACK_STA) -no_splash -threads $$(THREADS) -exit $(FLOW_SCRIPTS)/readback_liberty.tcl \
-	  > $(READBACK)/$(1).$$*.liberty.log 2>&1 || status=$$$$?; \
-	  $$(call readback_verdict,$(READBACK)/$(1).$$*.liberty.log,$$$$status)
+	  > $(4)/$(2).$$*.liberty.log 2>&1 || status=$$$$?; \
+	  $$(call readback_verdict,$(4)/$(2).$$*.liberty.log,$$$$status)
 
-$(READBACK)/$(1).corners.rpt: $(foreach corner,$(VIEW_CORNERS),$(READBACK)/$(1).$(corner).liberty.rpt)
+$(4)/$(2).corners.rpt: $(foreach corner,$(VIEW_CORNERS),$(4)/$(2).$(corner).liberty.rpt)
 	@for corner in $(VIEW_CORNERS); do \
 	  awk -v corner=$$$$corner '$$$$1 == "clock_to_output_max" { print corner, $$$$2; found = 1 } END { exit !found }' \
-	    $(READBACK)/$(1).$$$$corner.liberty.rpt || { echo "$$@: no clock to output in $(READBACK)/$(1).$$$$corner.liberty.rpt"; exit 1; }; \
+	    $(4)/$(2).$$$$corner.liberty.rpt || { echo "$$@: no clock to output in $(4)/$(2).$$$$corner.liberty.rpt"; exit 1; }; \
 	done > $$@
 	@cat $$@
 	@awk 'NR > 1 && $$$$2 >= last { print FILENAME ": clock to output at " $$$$1 " is not below the corner before it"; bad = 1 } \
 	  { last = $$$$2 } END { exit bad }' $$@
 
-$(READBACK)/$(1).lef.rpt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(FLOW_SCRIPTS)/readback_lef.tcl \
+$(4)/$(2).lef.rpt: $(3)/$(2).lef $(3)/$(2).v $(FLOW_SCRIPTS)/readback_lef.tcl \
     $(FLOW_SCRIPTS)/readback_ports.tcl
 	@$$(call require_views,$(call handoff_files,$(1)))
 	@mkdir -p $$(@D)
 	@test -n "$$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }
-	@status=0; READBACK_LEVEL=$(1) READBACK_TECH_LEF=$$(TECH_LEF) READBACK_LEF=$(HANDOFF)/$(1)/$(1).lef \
-	  READBACK_NETLIST=$(HANDOFF)/$(1)/$(1).v READBACK_WRAPPER=$(READBACK)/$(1).lef.wrapper.v READBACK_REPORT=$$@ \
-	  $$(PNR_RUN) $(FLOW_SCRIPTS)/readback_lef.tcl > $(READBACK)/$(1).lef.log 2>&1 || status=$$$$?; \
-	  $$(call readback_verdict,$(READBACK)/$(1).lef.log,$$$$status)
+	@status=0; READBACK_LEVEL=$(2) READBACK_TECH_LEF=$$(TECH_LEF) READBACK_LEF=$(3)/$(2).lef \
+	  READBACK_NETLIST=$(3)/$(2).v READBACK_WRAPPER=$(4)/$(2).lef.wrapper.v READBACK_REPORT=$$@ \
+	  $$(PNR_RUN) $(FLOW_SCRIPTS)/readback_lef.tcl > $(4)/$(2).lef.log 2>&1 || status=$$$$?; \
+	  $$(call readback_verdict,$(4)/$(2).lef.log,$$$$status)
 
-$(READBACK)/$(1).gds.rpt: $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(FLOW_SCRIPTS)/readback_gds.py \
-    $(foreach block,$(readback_blocks.$(1)),$(HANDOFF)/$(block)/$(block).gds $(HANDOFF)/$(block)/$(block).lef)
+$(4)/$(2).gds.rpt: $(3)/$(2).gds $(3)/$(2).lef $(FLOW_SCRIPTS)/readback_gds.py \
+    $(foreach block,$(readback_blocks.$(2)),$(HANDOFF)/$(block)/$(block).gds $(HANDOFF)/$(block)/$(block).lef)
 	@$$(call require_views,$(call handoff_files,$(1)))
 	@mkdir -p $$(@D)
-	@status=0; $$(GDS_PYTHON) $(FLOW_SCRIPTS)/readback_gds.py --gds $(HANDOFF)/$(1)/$(1).gds --top $(1) \
-	  --lef $(HANDOFF)/$(1)/$(1).lef --lyt $$(GDS_LYT) $$(foreach block,$$(readback_blocks.$(1)),--block $$(block)=$(HANDOFF)/$$(block)/$$(block).lef \
+	@status=0; $$(GDS_PYTHON) $(FLOW_SCRIPTS)/readback_gds.py --gds $(3)/$(2).gds --top $(2) \
+	  --lef $(3)/$(2).lef --lyt $$(GDS_LYT) $$(foreach block,$$(readback_blocks.$(2)),--block $$(block)=$(HANDOFF)/$$(block)/$$(block).lef \
 	    --block-gds $$(block)=$(HANDOFF)/$$(block)/$$(block).gds) \
-	  $$(foreach cell,$$(GDS_BLACK_BOXES),--empty $$(cell)) --report $$@ > $(READBACK)/$(1).gds.log 2>&1 || status=$$$$?; \
-	  $$(call readback_verdict,$(READBACK)/$(1).gds.log,$$$$status)
+	  $$(foreach cell,$$(GDS_BLACK_BOXES),--empty $$(cell)) --report $$@ > $(4)/$(2).gds.log 2>&1 || status=$$$$?; \
+	  $$(call readback_verdict,$(4)/$(2).gds.log,$$$$status)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call readback_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(call handoff_rules,readback_level,$(level)))
 
-readback_reports = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(READBACK)/$(1).$(corner).$(mode).timing.rpt)) \
-  $(READBACK)/$(1).corners.rpt $(READBACK)/$(1).lef.rpt $(READBACK)/$(1).gds.rpt
+readback_reports = $(addprefix $(call unit_readback,$(1))/$(call unit_design,$(1)).,$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner).$(mode).timing.rpt)) \
+  corners.rpt lef.rpt gds.rpt)
 
 .PRECIOUS: $(BUILD)/rf_bank/rf_bank.%.lib $(BUILD)/%.spef
 

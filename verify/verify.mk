@@ -26,7 +26,9 @@ $(CELL_MODELS)/fakeram7_256x32.v: $(SRAM_MODEL)
 # SCAN SHIFT
 # The chain of each level is shifted on the gate-level netlist: the placed
 # one by default, the final one once routing has run. The top reads the
-# bank's netlist for its eight partitions.
+# bank's netlist for its eight partitions. Each level's bench and logs go to
+# SCAN_BUILD, and the cell models are shared by every run.
+SCAN_BUILD ?= $(BUILD)/scan_shift
 SCAN_BANK_NETLIST ?= $(BUILD)/rf_bank/4_place.v
 SCAN_TOP_NETLIST ?= $(BUILD)/tarifa_rf/4_place.v
 SCAN_SEED ?= 1
@@ -43,40 +45,40 @@ scan-shift: scan-shift-rf_bank scan-shift-tarifa_rf
 
 # $(call scan_level,LEVEL)
 define scan_level
-$(BUILD)/scan_shift/$(1)/inputs.stamp: FORCE
+$(SCAN_BUILD)/$(1)/inputs.stamp: FORCE
 	$$(call content_stamp,$(scan_netlists.$(1)) $(SCAN_BENCH) verify/netlist_cells.py verify/verify.mk,$(scan_netlists.$(1)) $(scan_defines.$(1)))
 
-$(BUILD)/scan_shift/$(1)/cells.v: $(BUILD)/scan_shift/$(1)/inputs.stamp $(CELL_MODELS)/liberty.v
+$(SCAN_BUILD)/$(1)/cells.v: $(SCAN_BUILD)/$(1)/inputs.stamp $(CELL_MODELS)/liberty.v
 	$(PYTHON) verify/netlist_cells.py models --library $(CELL_MODELS)/liberty.v \
 	  --macro fakeram7_256x32 --out $$@ $(scan_netlists.$(1))
 
 # The expected lengths are the scan flops counted in the netlists.
-$(BUILD)/scan_shift/$(1)/plusargs.txt: $(BUILD)/scan_shift/$(1)/inputs.stamp
+$(SCAN_BUILD)/$(1)/plusargs.txt: $(SCAN_BUILD)/$(1)/inputs.stamp
 	flops=$$$$($(PYTHON) verify/netlist_cells.py flops --top $(1) $(scan_netlists.$(1))); \
 	  echo "+chain_length=$$$$flops" > $$@.new
 	$(if $(filter tarifa_rf,$(1)),flops=$$$$($(PYTHON) verify/netlist_cells.py flops --top rf_bank $(SCAN_BANK_NETLIST)); \
 	  echo "+bank_length=$$$$flops" >> $$@.new)
 	mv $$@.new $$@
 
-$(BUILD)/scan_shift/$(1)/obj/Vscan_shift_tb: $(BUILD)/scan_shift/$(1)/inputs.stamp $(BUILD)/scan_shift/$(1)/cells.v \
+$(SCAN_BUILD)/$(1)/obj/Vscan_shift_tb: $(SCAN_BUILD)/$(1)/inputs.stamp $(SCAN_BUILD)/$(1)/cells.v \
     $(CELL_MODELS)/liberty.v $(CELL_MODELS)/fakeram7_256x32.v
 	@echo "building the scan shift bench of $(1)"
 	rm -rf $$(@D)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique -j $(THREADS) \
 	  --top-module scan_shift_tb $(scan_defines.$(1)) -Mdir $$(@D) \
-	  $(SCAN_BENCH) $(scan_netlists.$(1)) $(BUILD)/scan_shift/$(1)/cells.v \
+	  $(SCAN_BENCH) $(scan_netlists.$(1)) $(SCAN_BUILD)/$(1)/cells.v \
 	  $(CELL_MODELS)/liberty.v $(CELL_MODELS)/fakeram7_256x32.v \
-	  > $(BUILD)/scan_shift/$(1)/build.log 2>&1 || { tail -n 30 $(BUILD)/scan_shift/$(1)/build.log; exit 1; }
+	  > $(SCAN_BUILD)/$(1)/build.log 2>&1 || { tail -n 30 $(SCAN_BUILD)/$(1)/build.log; exit 1; }
 
-scan-shift-$(1): $(BUILD)/scan_shift/$(1)/obj/Vscan_shift_tb $(BUILD)/scan_shift/$(1)/plusargs.txt
+scan-shift-$(1): $(SCAN_BUILD)/$(1)/obj/Vscan_shift_tb $(SCAN_BUILD)/$(1)/plusargs.txt
 	@echo "scan shift of $(1) on $(scan_netlists.$(1))"
-	status=0; timeout $(SCAN_TIMEOUT) $$< $$$$(cat $(BUILD)/scan_shift/$(1)/plusargs.txt) \
+	status=0; timeout $(SCAN_TIMEOUT) $$< $$$$(cat $(SCAN_BUILD)/$(1)/plusargs.txt) \
 	    +seed=$(SCAN_SEED) +verilator+seed+$(SCAN_SEED) +verilator+rand+reset+2 \
-	    > $(BUILD)/scan_shift/$(1)/run.log 2>&1 < /dev/null || status=$$$$?; \
-	  grep -v '^- ' $(BUILD)/scan_shift/$(1)/run.log | head -n 20; \
-	  if [ $$$$status -ne 0 ] || ! grep -qx 'SCAN SHIFT PASS' $(BUILD)/scan_shift/$(1)/run.log; then \
-	    echo "scan-shift-$(1): FAIL (exit $$$$status, see $(BUILD)/scan_shift/$(1)/run.log)"; exit 1; \
+	    > $(SCAN_BUILD)/$(1)/run.log 2>&1 < /dev/null || status=$$$$?; \
+	  grep -v '^- ' $(SCAN_BUILD)/$(1)/run.log | head -n 20; \
+	  if [ $$$$status -ne 0 ] || ! grep -qx 'SCAN SHIFT PASS' $(SCAN_BUILD)/$(1)/run.log; then \
+	    echo "scan-shift-$(1): FAIL (exit $$$$status, see $(SCAN_BUILD)/$(1)/run.log)"; exit 1; \
 	  fi
 endef
 

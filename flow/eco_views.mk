@@ -1,0 +1,23 @@
+# RELEASE 1.1 HAND-OFF
+# The top after the ECO is handed off beside release 1.0, with the same
+# views written and read back by the same rules. Its banks are release
+# 1.0's, so the top's sessions read their views from $(BUILD)/rf_bank and
+# the read-back takes them from $(HANDOFF)/rf_bank.
+ECO_BUILD ?= $(BUILD)/eco/clear_error
+ECO_HANDOFF ?= $(HANDOFF)/release-1.1
+
+unit_design.eco = tarifa_rf
+unit_results.eco = $(ECO_BUILD)
+unit_handoff.eco = $(ECO_HANDOFF)/tarifa_rf
+unit_readback.eco = $(ECO_HANDOFF)/readback
+unit_logs.eco = $(ECO_HANDOFF)/logs
+FINISH_INPUT_eco ?= 7_eco
+
+$(foreach view,$(handoff_copied.tarifa_rf),$(eval $(call handoff_copy,eco,$(view))))
+$(call handoff_rules,handoff_constraints,eco)
+$(call handoff_rules,handoff_top,eco)
+$(call handoff_rules,readback_level,eco)
+
+.PHONY: views-eco
+views-eco: $(call handoff_files,eco) $(call readback_reports,eco)
+views: views-eco
