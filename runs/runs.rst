@@ -369,3 +369,33 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r24
+     - 0e84da8
+     - rf_bank
+     - ``make signoff`` with release 1.1 (PASS)
+     - +137.9
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r24
+     - 0e84da8
+     - tarifa_rf
+     - the same run, release 1.0's top (OPEN: mutants); correlation path target open
+     - +56.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
+   * - r24
+     - 0e84da8
+     - tarifa_rf (ECO clear_error)
+     - the same run, release 1.1's top (OPEN: mutants; frozen, levels and record pass or recorded)
+     - +55.5
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)

@@ -27,3 +27,19 @@ tarifa_rf,setup_slack_ns,0.05611
 tarifa_rf,synth_cells,9641
 tarifa_rf,timed_endpoints,13110
 tarifa_rf,wire_length_um,495838
+tarifa_rf_clear_error,bench_cycles_per_instruction,8
+tarifa_rf_clear_error,bench_operand_latency_cycles,9
+tarifa_rf_clear_error,bench_operand_latency_spread_cycles,0
+tarifa_rf_clear_error,cell_area_um2,2642.07
+tarifa_rf_clear_error,core_area_um2,84210.8
+tarifa_rf_clear_error,die_area_um2,84210.8
+tarifa_rf_clear_error,excepted_endpoints,4
+tarifa_rf_clear_error,exceptions,8
+tarifa_rf_clear_error,hold_slack_ns,0.012025
+tarifa_rf_clear_error,max_delays_ns,0.4
+tarifa_rf_clear_error,period_ns,0.943
+tarifa_rf_clear_error,power_mw,228.896
+tarifa_rf_clear_error,setup_slack_ns,0.055463
+tarifa_rf_clear_error,synth_cells,9638
+tarifa_rf_clear_error,timed_endpoints,13110
+tarifa_rf_clear_error,wire_length_um,496193
