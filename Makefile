@@ -58,13 +58,23 @@ include tools/tools.mk
 -include flow/finish.mk
 -include tb/tb.mk
 -include tb/rf_bank.mk
--include tb/eco.mk
 include verify/verify.mk
 -include flow/check.mk
 -include flow/power.mk
--include flow/eco.mk
--include flow/eco_views.mk
--include flow/eco_checks.mk
+
+# LATE CHANGES
+# ECO=NAME reads the change in eco/NAME and adds its stages, bench, checks
+# and hand-off (make eco ECO=NAME).
+ECO ?=
+ifneq ($(strip $(ECO)),)
+ifeq ($(wildcard eco/$(ECO)/rtl.patch),)
+$(error ECO=$(ECO) names no change folder with an RTL patch)
+endif
+include flow/eco.mk
+include tb/eco.mk
+include flow/eco_views.mk
+include flow/eco_checks.mk
+endif
 
 # SYNTHESIS
 synth: synth-rf_bank synth-tarifa_rf
@@ -76,7 +86,7 @@ clean-synth:
 
 # CONTINUOUS INTEGRATION
 # The model's tests and vectors, the testbench, coverage and mutants at both
-# levels and of the release's ECO, the schedule check and proofs, the bank's equivalence, both levels' flow
+# levels, the schedule check and proofs, the bank's equivalence, both levels' flow
 # through placement, the floorplan, SLVT, reset X and scan shift checks and
 # the early sign-off runs on the placed layouts.
 SIGNOFF ?= signoff
@@ -87,9 +97,6 @@ ci:
 	$(MAKE) vectors-check
 	$(SIGNOFF) run signoff/tarifa_rf.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/rf_bank.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-vectors-check eco-model-test eco-design-check
-	$(MAKE) eco-rtl eco-model eco-bench
-	$(SIGNOFF) run $(ECO_SIGNOFF) --only design,bench,coverage,mutants
 	$(MAKE) schedule-check
 	$(MAKE) -j4 schedule-proof
 	$(MAKE) place
@@ -105,10 +112,9 @@ ci:
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, bank
-# first, and the project's own checks, then the same for the ECO of the
-# latest release on the routed top. Every step runs even when an earlier
-# one fails, so that one call lists all the misses; the target fails if any
-# step did.
+# first, the project's own checks and the hand-off views. Every step runs
+# even when an earlier one fails, so that one call lists all the misses; the
+# target fails if any step did.
 SIGNOFF_STEPS = \
   "$(MAKE) views-rf_bank build/rf_bank/6_final.gds" \
   "$(SIGNOFF) run signoff/rf_bank.toml" \
@@ -121,13 +127,18 @@ SIGNOFF_STEPS = \
   "$(MAKE) -j4 schedule-proof" \
   "$(MAKE) scan-shift SCAN_BANK_NETLIST=$(BUILD)/rf_bank/6_final.v SCAN_TOP_NETLIST=$(BUILD)/tarifa_rf/6_final.v" \
   "$(MAKE) -k flat-timing correlation" \
+  "$(MAKE) views"
+
+# With ECO=NAME, the change is made on the routed top and signed off after
+# the levels. ECO_SIGNOFF_FLAGS=--record writes its figures into
+# runs/signoff.csv, once, after a change that moves them.
+ifneq ($(strip $(ECO)),)
+ECO_SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS += \
   "$(MAKE) eco-rtl eco-model eco-bench eco" \
   "$(SIGNOFF) run $(ECO_SIGNOFF) $(ECO_SIGNOFF_FLAGS)" \
-  "$(MAKE) views checks-eco"
-
-# ECO_SIGNOFF_FLAGS=--record writes the ECO's figures into runs/signoff.csv,
-# once, after a change that moves them.
-ECO_SIGNOFF_FLAGS ?=
+  "$(MAKE) views-eco checks-eco"
+endif
 
 .PHONY: signoff
 signoff:

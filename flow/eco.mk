@@ -1,9 +1,9 @@
 # FUNCTIONAL ECO ON THE ROUTED TOP
 # A change after release is made on the top's routed database of that
 # release, which make rebuilds from the committed files. The change's folder
-# holds its RTL patch and its settings, and its results go to a folder of
-# their own, so that the released top and its figures stay as they are.
-ECO ?= clear_error
+# (ECO=NAME for eco/NAME) holds its RTL patch and its settings, and its
+# results go to a folder of their own, so that the released top and its
+# figures stay as they are.
 ECO_LEVEL ?= tarifa_rf
 ECO_DIR = eco/$(ECO)
 ECO_BUILD = $(BUILD)/eco/$(ECO)
@@ -44,7 +44,8 @@ eco_stage = test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }; \
   || { tail -n 40 $(ECO_BUILD)/$(2).log; exit 1; }; \
   ! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(ECO_BUILD)/$(2).log
 
-$(ECO_BUILD)/eco_cone.stamp: FORCE $(ECO_BUILD)/1_synth.stamp
+# The bank's views are built first in a fresh build folder.
+$(ECO_BUILD)/eco_cone.stamp: FORCE $(ECO_BUILD)/1_synth.stamp $(flow_lefs.$(ECO_LEVEL)) $(flow_libs.$(ECO_LEVEL))
 	$(call content_stamp,$(ECO_BUILD)/1_synth.stamp $(FLOW_SCRIPTS)/eco_cone.tcl $(ECO_DIR)/eco.tcl $(flow_lefs.$(ECO_LEVEL)) $(flow_libs.$(ECO_LEVEL)),cone)
 
 $(ECO_BUILD)/eco_cone.tcl: $(ECO_BUILD)/eco_cone.stamp $(ECO_BUILD)/1_synth.v

@@ -2,8 +2,8 @@
 # The project's own checks that sign-off runs on the released top, run on
 # the top after the ECO with release 1.0's banks. Every result goes to
 # ECO_CHECK_DIR, except the reset X run's, which go to $(BUILD)/reset_x/eco.
-ECO_BUILD ?= $(BUILD)/eco/clear_error
-ECO_SIGNOFF_NAME ?= tarifa_rf_clear_error
+ECO_BUILD ?= $(BUILD)/eco/$(ECO)
+ECO_SIGNOFF_NAME ?= tarifa_rf_$(ECO)
 ECO_CHECK_DIR ?= $(ECO_BUILD)/checks
 FINISH_INPUT_eco ?= 7_eco
 

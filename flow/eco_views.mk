@@ -1,10 +1,10 @@
-# RELEASE 1.1 HAND-OFF
-# The top after the ECO is handed off beside release 1.0, with the same
-# views written and read back by the same rules. Its banks are release
-# 1.0's, so the top's sessions read their views from $(BUILD)/rf_bank and
-# the read-back takes them from $(HANDOFF)/rf_bank.
-ECO_BUILD ?= $(BUILD)/eco/clear_error
-ECO_HANDOFF ?= $(HANDOFF)/release-1.1
+# HAND-OFF AFTER AN ECO
+# The top after the ECO is handed off beside the released levels, with the
+# same views written and read back by the same rules. Its banks are the
+# release's, so the top's sessions read their views from $(BUILD)/rf_bank
+# and the read-back takes them from $(HANDOFF)/rf_bank.
+ECO_BUILD ?= $(BUILD)/eco/$(ECO)
+ECO_HANDOFF ?= $(HANDOFF)/eco-$(ECO)
 
 unit_design.eco = tarifa_rf
 unit_results.eco = $(ECO_BUILD)

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tarifa_rf_model import (  # noqa: E402
-    CONFIG_DETECT, CONFIG_ROTATION, FIRST_READY_CYCLE, FIRST_WORKING_CYCLE, FULL_MASK,
+    CONFIG_CLEAR_ERROR, CONFIG_DETECT, CONFIG_ROTATION, FIRST_READY_CYCLE, FIRST_WORKING_CYCLE, FULL_MASK,
     MIN_RESET_CYCLES, REGISTERS, WARPS, Pins, TarifaRfModel, beat_cycle, conflict_degree,
     lane_thread)
 
@@ -90,6 +90,7 @@ class Packet:
     mask: int = FULL_MASK
     results: list = None
     item: int = 0
+    pin_dst: object = None  # iss_dst at the pins of an instruction without a destination
 
 
 def op(warp, a=None, b=None, c=None, dst=None, mask=FULL_MASK, results=None):
@@ -106,6 +107,11 @@ def cfg_detect(enable):
 
 def cfg_item(warp, item, value):
     return Packet(cfg=1, warp=warp, item=item, mask=value)
+
+
+def cfg_clear(warp=0, value=0):
+    """Item 2: clears wb_error; warp and value are ignored."""
+    return Packet(cfg=1, warp=warp, item=CONFIG_CLEAR_ERROR, mask=value)
 
 
 @dataclass
@@ -177,6 +183,8 @@ class Stimulus:
         self.scan_en = 0
         self.rotation = [0] * WARPS
         self.t = 0
+        self.outputs = []       # the model's expected outputs, one a cycle
+        self.ghost = None       # a packet at the pins with iss_valid low
 
     # CYCLES
 
@@ -192,6 +200,9 @@ class Stimulus:
         if self.offer is not None and (self.rst_n or self.packet_in_reset):
             self._drive_packet(pins, self.offer)
             handshake = out.iss_ready == 1 and not lost
+        elif self.ghost is not None and self.rst_n:
+            self._drive_packet(pins, self.ghost)
+            pins.iss_valid = 0
         elif self.junk and self.rst_n:
             self._drive_junk(pins)
 
@@ -224,6 +235,7 @@ class Stimulus:
         self.last_test_mode = self.test_mode
         fields.update(expected_fields(out))
         self.records.append(pack(fields))
+        self.outputs.append(out)
         if handshake:
             self.handshakes.append((self.t, self.offer))
             self.offer = None
@@ -257,7 +269,9 @@ class Stimulus:
                 enable |= 1 << i
         pins.iss_src_a, pins.iss_src_b, pins.iss_src_c = regs
         pins.iss_src_en = enable
-        if packet.dst is None:
+        if packet.dst is None and packet.pin_dst is not None:
+            pins.iss_dst = packet.pin_dst
+        elif packet.dst is None:
             pins.iss_dst = rng.randrange(32) if junk else 0
         else:
             pins.iss_dst = packet.dst
@@ -739,7 +753,52 @@ def run_config(stim):
         for warp in range(WARPS):
             stim.issue(op(warp, 30, None, 31 if stim.known(warp, 31) else None, dst=31))
     stim.settle()
+
+    clear_beside_settings(stim, 4)
+    stim.settle()
     stim.idle(4)
+
+
+def clear_beside_settings(stim, warp):
+    """Clears at the minimum spacing of 2 among rotation and detection packets
+    of one warp, with dropped beats between them. Each clear names the warp and
+    carries a value whose low bits differ from the settings in force, so that a
+    clear taken as item 0 or 1 shows in the reads that follow."""
+    rng = stim.rng
+    error_level(stim)
+    q1, q2, q3 = rng.sample(range(1, 8), 3)
+
+    def clear(q):
+        low = rng.choice([v for v in (0, 2, 4, 6) if v != q])
+        return cfg_clear(warp, rng.getrandbits(32) & ~7 | low)
+
+    stim.wait_ready()
+    c = stim.t + 4
+    packets = {
+        0: cfg_rotation(warp, q1), 2: clear(q1), 4: cfg_detect(1), 6: clear(q1),
+        8: cfg_rotation(warp, q2), 10: clear(q2), 12: cfg_detect(1),
+        14: cfg_rotation((warp + 1) % WARPS, q1), 16: clear(q2), 18: cfg_detect(1),
+        20: clear(q2), 22: cfg_rotation(warp, q3), 24: clear(q3),
+    }
+    beats = [-3, 5, 11, 16, 21]
+    assert not stim.model.queue
+    while stim.t < c + 30:
+        if stim.t - c in packets:
+            stim.post(packets[stim.t - c])
+        stim.tick(rng.getrandbits(128) if stim.t - c in beats else None)
+        assert stim.offer is None, f"cycle {stim.t - 1}: a packet at the minimum spacing was not taken"
+    taken = [t - c for t, packet in stim.handshakes[-len(packets):]]
+    assert taken == sorted(packets), taken
+    clears = [c + t for t, packet in packets.items() if packet.item == CONFIG_CLEAR_ERROR and packet.cfg]
+    check_error(stim, 0, [c + w for w in beats], clears, c - 4, c + 29)
+    assert stim.model.rotation[warp] == q3 and stim.model.detect == 1
+
+    # the settings that the clears stood among: rotation q3 on reads of
+    # registers written before, and detection on
+    read_all(stim, warp, [1, 2, 3, 4, 6, 7])
+    stim.settle()
+    probe_flag(stim, warp, 5)
+    stim.settle()
 
 
 def run_hazard(stim):
@@ -945,6 +1004,138 @@ def run_error(stim):
     stim.settle()
     stim.idle(6)
 
+    clear_cases(stim, 3)
+    stim.idle(6)
+
+
+# CLEAR OF wb_error (release 1.1)
+
+def error_expected(level, sets, clears, first, last, low_from=None):
+    """wb_error in cycles first to last as the interface note gives it: level
+    before the events, high from w + 2 for a dropped beat in cycle w, low from
+    a + 2 for a clear accepted in cycle a, high where a set and a clear meet,
+    and low from low_from on (cycle s + 6 of a reset)."""
+    set_from = {w + 2 for w in sets}
+    changes = sorted(set_from | {a + 2 for a in clears})
+    values = []
+    for t in range(first, last + 1):
+        value = level
+        for cycle in changes:
+            if cycle <= t:
+                value = int(cycle in set_from)
+        if low_from is not None and t >= low_from:
+            value = 0
+        values.append(value)
+    return values
+
+
+def check_error(stim, level, sets, clears, first, last, low_from=None):
+    """The model's wb_error, which the bench compares in every cycle, equals
+    the interface note's in cycles first to last."""
+    want = error_expected(level, sets, clears, first, last, low_from)
+    seen = [stim.outputs[t].wb_error for t in range(first, last + 1)]
+    assert seen == want, f"wb_error in cycles {first} to {last}: model {seen}, interface {want}"
+
+
+def stray(stim):
+    """A write-back beat with no destination pending; returns its cycle."""
+    assert not stim.alu.pending and not stim.model.queue, f"cycle {stim.t}: a destination is pending"
+    w = stim.t
+    stim.tick(stim.rng.getrandbits(128))
+    return w
+
+
+def any_clear(stim, warp=None):
+    """A clear with a random warp and value, which it ignores."""
+    rng = stim.rng
+    return cfg_clear(rng.randrange(WARPS) if warp is None else warp, rng.getrandbits(32))
+
+
+def error_level(stim):
+    """Brings wb_error to a known level by a clear; returns 0."""
+    stim.settle()
+    stim.issue(any_clear(stim))
+    stim.idle(2)
+    assert stim.model.outputs().wb_error == 0
+    return 0
+
+
+def clear_cases(stim, warp):
+    """Clears of wb_error (configuration item 2) and dropped beats."""
+    rng = stim.rng
+    stim.settle()
+    stim.alu.lag = 2
+    stim.alu.rate = 1.0
+
+    # a clear while wb_error is set, a clear while it is clear, and a third at
+    # the minimum spacing
+    w = stray(stim)
+    stim.idle(rng.randrange(3, 8))
+    level = stim.model.outputs().wb_error
+    assert level == 1
+    a = stim.issue(any_clear(stim))
+    b = stim.issue(any_clear(stim))
+    c = stim.issue(any_clear(stim))
+    assert b == a + 2 and c == b + 2, (a, b, c)
+    stim.idle(6)
+    check_error(stim, 1, [], [a, b, c], w + 2, stim.t - 1)
+
+    # a dropped beat one cycle before, in and one cycle after the clear's
+    # handshake, from wb_error low and from wb_error high
+    for level in (0, 1):
+        for offset in (-1, 0, 1):
+            error_level(stim)
+            if level:
+                stray(stim)
+                stim.idle(2)
+            stim.wait_ready()
+            a = stim.t + 2
+            w = a + offset
+            assert not stim.model.queue
+            while stim.t < a + 8:
+                if stim.t == a:
+                    stim.post(any_clear(stim))
+                stim.tick(rng.getrandbits(128) if stim.t == w else None)
+            assert stim.handshakes[-1][0] == a
+            check_error(stim, level, [w], [a], a - 2, a + 7)
+
+    # while wb_error is set: items 3 to 31, instructions with iss_dst = 2 with
+    # and without a destination, item 2 at the pins with iss_valid low, and a
+    # clear offered while iss_ready is low
+    error_level(stim)
+    stray(stim)
+    stim.idle(2)
+    first = stim.t
+    items = list(range(3, 32))
+    rng.shuffle(items)
+    for item in items:
+        stim.issue(cfg_item(rng.randrange(WARPS), item, rng.getrandbits(32)))
+    stim.issue(op(warp, 1, 2, None, dst=2))
+    stim.issue(Packet(warp=warp, srcs=(2, None, None), pin_dst=2))
+    stim.settle()
+    stim.ghost = any_clear(stim)
+    stim.idle(11)
+    stim.ghost = None
+    h = stim.issue(op(warp, 2, None, None))
+    stim.ghost = any_clear(stim)
+    a = stim.issue(any_clear(stim))
+    stim.ghost = None
+    assert a == h + 8, (h, a)
+    stim.idle(4)
+    check_error(stim, 1, [], [a], first, a + 3)
+
+    # A clear, then quiet pins, then a dropped beat: the flag stays set until
+    # the next clear.
+    a = stim.issue(any_clear(stim))
+    stim.ghost = any_clear(stim)
+    stim.idle(3)
+    w = stray(stim)
+    stim.idle(16)
+    stim.ghost = None
+    b = stim.issue(any_clear(stim))
+    stim.idle(3)
+    check_error(stim, 0, [w], [a, b], a, b + 2)
+
 
 def reset_in_span(stim, warp):
     """A minimum reset whose first low sample ends each cycle of one
@@ -1097,7 +1288,67 @@ def run_reset(stim):
     reset_in_span(stim, 8)
     read_all(stim, 8, list(range(16)))
     stim.settle()
+
+    clear_first_after_reset(stim)
+    clear_in_reset_window(stim)
+    read_all(stim, 8, list(range(16)))
+    stim.settle()
     stim.idle(4)
+
+
+def clear_first_after_reset(stim):
+    """A clear offered from cycle 0 of a reset is taken in cycle 6, the first
+    ready cycle, with a dropped beat in cycle 4 (ignored), 5, 6 or 7."""
+    rng = stim.rng
+    for beat in (None, FIRST_WORKING_CYCLE - 1, FIRST_WORKING_CYCLE, FIRST_READY_CYCLE,
+                 FIRST_READY_CYCLE + 1):
+        stim.settle()
+        s = stim.t
+        stim.reset(MIN_RESET_CYCLES)
+        release = stim.t
+        stim.post(any_clear(stim))
+        for n in range(16):
+            stim.tick(rng.getrandbits(128) if n == beat else None)
+        a = stim.handshakes[-1][0]
+        assert a == release + FIRST_READY_CYCLE, (a, release)
+        sets = [release + beat] if beat is not None and beat >= FIRST_WORKING_CYCLE else []
+        check_error(stim, 0, sets, [a], s + 6, release + 15)
+
+
+def clear_in_reset_window(stim):
+    """A clear accepted in cycle s + k of a reset whose first low sample ends
+    cycle s. Up to s + 3 it takes wb_error low from s + k + 2, and a dropped
+    beat in its cycle still wins; wb_error is low from s + 6 in every case."""
+    rng = stim.rng
+    cases = [(k, 1, None) for k in range(5)]       # set before, clear alone
+    cases += [(k, 0, 0) for k in range(4)]         # dropped beat in the clear's cycle
+    cases += [(k, 0, -1) for k in range(4)]        # dropped beat one cycle before
+    cases += [(k, 1, 1) for k in range(3)]         # set before, dropped beat one cycle after
+    for k, level, offset in cases:
+        error_level(stim)
+        if level:
+            stray(stim)
+            stim.idle(2)
+        stim.wait_ready()
+        s = stim.t + 2 + k % 2
+        a = s + k
+        w = None if offset is None else a + offset
+        assert not stim.model.queue
+        while stim.t < s:
+            stim.tick(rng.getrandbits(128) if stim.t == w else None)
+        stim.begin_reset()
+        for _ in range(max(MIN_RESET_CYCLES, k + 1)):
+            t = stim.t
+            if t == a:
+                stim.offer = any_clear(stim)
+                stim.packet_in_reset = True
+            out = stim.tick(rng.getrandbits(128) if t == w else None)
+            assert t != a or out.iss_ready == 1, f"cycle {t}: the clear is not taken"
+        stim.end_reset()
+        release = stim.t
+        stim.idle(FIRST_READY_CYCLE)
+        sets = [] if w is None or w > s + 3 else [w]
+        check_error(stim, level, sets, [a], s - 2, release + FIRST_READY_CYCLE - 1, low_from=s + 6)
 
 
 def run_scan(stim):
@@ -1225,6 +1476,8 @@ def run_random(stim, cycles, resets=False, stray=False):
                 stim.post(cfg_detect(rng.randrange(2)))
             elif roll < 0.1:
                 stim.post(cfg_item(warp, rng.randrange(2, 32), rng.getrandbits(32)))
+            elif stray and roll < 0.13:
+                stim.post(cfg_clear(warp, rng.getrandbits(32)))
             else:
                 known = [r for r in range(REGISTERS) if stim.known(warp, r)] or [0]
                 if rng.random() < 0.6:

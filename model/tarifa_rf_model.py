@@ -13,6 +13,7 @@ INSTRUCTION_SPACING = {1: 8, 2: 18, 3: 26}
 
 CONFIG_ROTATION = 0
 CONFIG_DETECT = 1
+CONFIG_CLEAR_ERROR = 2   # release 1.1: clears wb_error, iss_mask ignored
 
 # Reset, in cycles counted from cycle 0 of a reset
 FIRST_WORKING_CYCLE = 5
@@ -50,6 +51,11 @@ def flag_update_cycle(w):
 
 def wb_error_cycle(w):
     return w + 2
+
+
+def error_clear_cycle(a):
+    """First cycle in which a clear of wb_error accepted in cycle a shows."""
+    return a + 2
 
 
 def lane_thread(b, j, q):
@@ -174,7 +180,8 @@ class TarifaRfModel:
         self.detect = 0
         self.queue = []
         self.next_issue = 0
-        self.error_from = None
+        self.error = 0
+        self.error_ops = {}     # cycle from which wb_error changes: True set, False clear
         self.beats = {}
         self.lookups = {}
         self.reads = {}
@@ -219,7 +226,7 @@ class TarifaRfModel:
             return out
         n = self.n
         out.iss_ready = self.ready()
-        out.wb_error = int(self.error_from is not None and n >= self.error_from)
+        out.wb_error = self.error
         due = self.beats.get(n)
         out.op_valid = int(due is not None)
         if due is None:
@@ -314,6 +321,8 @@ class TarifaRfModel:
                 self.rotation[warp] = pins.iss_mask & 7
             elif pins.iss_dst == CONFIG_DETECT:
                 self.detect = pins.iss_mask & 1
+            elif pins.iss_dst == CONFIG_CLEAR_ERROR:
+                self._error_op(error_clear_cycle(a), False)
             self.next_issue = a + CONFIG_SPACING
             return
 
@@ -338,8 +347,7 @@ class TarifaRfModel:
 
     def _write_back(self, data, w, certain):
         if not self.queue:
-            if self.error_from is None:
-                self.error_from = wb_error_cycle(w)
+            self._error_op(wb_error_cycle(w), True)
             return
         entry = self.queue[0]
         b = len(entry.beats)
@@ -361,6 +369,11 @@ class TarifaRfModel:
             self.queue.pop(0)
             if certain and self._uniform_result(entry):
                 self.flag_ops.setdefault(flag_update_cycle(w), []).append((entry.warp, entry.dst, True))
+
+    def _error_op(self, cycle, value):
+        """A set and a clear that take effect in the same cycle meet only when
+        the dropped beat and the clear's handshake share a cycle: the set wins."""
+        self.error_ops[cycle] = self.error_ops.get(cycle, False) or value
 
     @staticmethod
     def _uniform_result(entry):
@@ -398,3 +411,6 @@ class TarifaRfModel:
             else:
                 self.flags.discard((warp, reg))
         self.beats.pop(n, None)
+        # wb_error is a register: loaded at the end of cycle n, seen from n + 1
+        if n + 1 in self.error_ops:
+            self.error = int(self.error_ops.pop(n + 1))

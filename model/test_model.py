@@ -354,3 +354,132 @@ def test_reset_after_scan_shift():
     for _ in range(16):
         d.tick()
     assert [d.outputs[release + n].iss_ready for n in range(2, 10)] == [0, 0, 0, 0, 1, 0, 1, 0]
+
+
+# CLEAR OF wb_error (release 1.1, configuration item 2)
+
+def errors(d, first, last):
+    return [d.out(n).wb_error for n in range(first, last + 1)]
+
+
+def test_clear_takes_error_low_from_a_plus_2():
+    d = Driver()
+    d.until(10)
+    w = d.n
+    d.tick(wb_valid=1)
+    d.until(17)
+    a = d.config(2, 0x12345678, warp=9)
+    assert a == 18
+    d.until(a + 6)
+    assert errors(d, w, a + 5) == [0, 0] + [1] * (a - w) + [0] * 4
+
+
+def test_clear_while_low_changes_nothing():
+    d = Driver()
+    a = d.config(2, 0xFFFFFFFF, warp=15)
+    b = d.config(2, 0)
+    assert (a, b) == (6, 8)
+    d.until(b + 6)
+    assert errors(d, 0, b + 5) == [0] * (b + 6)
+
+
+# wb_error in cycles a to a + 7 for a dropped beat at a + offset, level L before
+AROUND_A_CLEAR = {
+    -2: lambda L: [1, 1, 0, 0, 0, 0, 0, 0],
+    -1: lambda L: [L, 1, 0, 0, 0, 0, 0, 0],
+    0: lambda L: [L, L, 1, 1, 1, 1, 1, 1],
+    1: lambda L: [L, L, 0, 1, 1, 1, 1, 1],
+    2: lambda L: [L, L, 0, 0, 1, 1, 1, 1],
+}
+
+
+@pytest.mark.parametrize("offset", sorted(AROUND_A_CLEAR))
+@pytest.mark.parametrize("level", [0, 1])
+def test_dropped_beat_around_a_clear(level, offset):
+    d = Driver()
+    d.until(10)
+    d.tick(wb_valid=level)
+    a = 20
+    w = a + offset
+    while d.n < a + 8:
+        n = d.n
+        # item 2 stays at the pins with iss_valid low around the handshake
+        out = d.tick(iss_valid=int(n == a), iss_cfg=1, iss_dst=2, wb_valid=int(n == w))
+        assert n != a or out.iss_ready == 1
+    assert errors(d, a, a + 7) == AROUND_A_CLEAR[offset](level)
+
+
+def test_other_items_and_instructions_do_not_clear():
+    d = Driver()
+    d.until(10)
+    d.tick(wb_valid=1)
+    for item in [0, 1] + list(range(3, 32)):
+        d.config(item, 0xFFFFFFF8, warp=item % 16)
+    d.issue(iss_dst=2, iss_dst_en=1)
+    a = d.issue(iss_dst=2)
+    # item 2 offered while iss_ready is low, and never taken
+    for _ in range(7):
+        assert d.tick(iss_valid=1, iss_cfg=1, iss_dst=2).iss_ready == 0
+    d.until(a + 12)
+    assert errors(d, 12, a + 11) == [1] * (a - 0)
+
+
+def test_clear_keeps_settings_and_spacing():
+    d = Driver()
+    d.config(0, 5, warp=3)
+    d.config(1, 1)
+    a = d.config(2, 0b110, warp=3)
+    assert d.model.rotation[3] == 5 and d.model.detect == 1
+    assert d.config(1, 0) == a + 2 and d.model.detect == 0
+
+
+@pytest.mark.parametrize("beat,want", [
+    (4, [0] * 12),                              # ignored
+    (5, [0] * 7 + [1] + [0] * 4),               # one cycle before the clear
+    (6, [0] * 8 + [1] * 4),                     # in the clear's cycle: the set wins
+    (7, [0] * 8 + [0] + [1] * 3),               # one cycle after
+])
+def test_clear_first_packet_after_reset(beat, want):
+    d = Driver()
+    taken = []
+    while d.n < 12:
+        n = d.n
+        out = d.tick(iss_valid=int(not taken), iss_cfg=1, iss_dst=2, wb_valid=int(n == beat))
+        if out.iss_ready and not taken:
+            taken.append(n)
+    assert taken == [6]
+    assert errors(d, 0, 11) == want
+
+
+@pytest.mark.parametrize("k", range(5))
+def test_clear_in_reset_window(k):
+    """wb_error set, then a clear accepted in cycle s + k of a reset."""
+    d = Driver()
+    d.until(10)
+    d.tick(wb_valid=1)
+    s = 20 + k % 2
+    d.until(s)
+    for _ in range(max(4, k + 1)):
+        n = d.n
+        out = d.tick(rst_n=0, iss_valid=int(n == s + k), iss_cfg=1, iss_dst=2)
+        assert n != s + k or out.iss_ready == 1
+    for _ in range(8):
+        d.tick()
+    low_from = s + k + 2 if k < 4 else s + 6
+    assert errors(d, s, s + 9) == [1] * (low_from - s) + [0] * (s + 10 - low_from)
+
+
+@pytest.mark.parametrize("k", range(4))
+def test_set_wins_in_reset_window(k):
+    """A dropped beat in the cycle of a clear accepted in cycle s + k."""
+    d = Driver()
+    s = 20 + k % 2
+    d.until(s)
+    for _ in range(4):
+        n = d.n
+        hit = int(n == s + k)
+        out = d.tick(rst_n=0, iss_valid=hit, iss_cfg=1, iss_dst=2, wb_valid=hit)
+        assert not hit or out.iss_ready == 1
+    for _ in range(8):
+        d.tick()
+    assert errors(d, s, s + 9) == [0] * (k + 2) + [1] * (4 - k) + [0] * 4

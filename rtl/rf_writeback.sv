@@ -8,6 +8,9 @@ module rf_writeback (
   input  logic [127:0]     wb_data,
   output logic             wb_error,
 
+  // CONFIGURATION
+  input  logic             clear_error,
+
   // DESTINATION QUEUE
   input  logic             pending,
   output logic             release_beat,
@@ -92,8 +95,11 @@ module rf_writeback (
       for (int bank = 0; bank < 8; bank++) begin
         bank_wb_valid[bank] <= take_q & (head_dst[2:0] == bank[2:0]);
       end
+      // A dropped beat in the clear's cycle is kept.
       if (drop_q) begin
         wb_error <= 1'b1;
+      end else if (clear_error) begin
+        wb_error <= 1'b0;
       end
     end
   end

@@ -60,6 +60,7 @@ module tarifa_rf (
   logic [31:0]     packet_mask;
   logic [2:0]      packet_rotation;
   logic            packet_detect;
+  logic            clear_error;
   logic            enqueue;
   logic            accept_dst;
   logic            queue_full_next;
@@ -120,7 +121,8 @@ module tarifa_rf (
     .packet_dst   (packet_dst),
     .packet_value (packet_mask[2:0]),
     .rotation     (packet_rotation),
-    .detect       (packet_detect)
+    .detect       (packet_detect),
+    .clear_error  (clear_error)
   );
 
   // WRITE-BACK
@@ -172,6 +174,7 @@ module tarifa_rf (
     .wb_valid       (wb_valid),
     .wb_data        (wb_data),
     .wb_error       (wb_error),
+    .clear_error    (clear_error),
     .pending        (pending),
     .release_beat   (release_beat),
     .beat_seven     (beat_seven),

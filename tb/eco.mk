@@ -6,7 +6,6 @@ ifndef TB_SRAM
 $(error tb/eco.mk is read after tb/tb.mk)
 endif
 
-ECO       ?= clear_error
 ECO_BUILD ?= $(BUILD)/eco/$(ECO)
 
 ECO_CHANGE      = eco/$(ECO)
