@@ -41,6 +41,7 @@ module rf_bank_memory (
     logic        write_enable_q;
     logic [7:0]  address_q;
     logic [31:0] write_data_q;
+    logic        sram_clock;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -60,8 +61,18 @@ module rf_bank_memory (
       write_data_q <= row_data[s];
     end
 
+    // The SRAM is clocked only in the cycle of its access. The chip enable
+    // loads on the free clock, so that it falls after each access, and
+    // scan_en holds the gate shut, so that a shift leaves the SRAM as it was.
+    rf_clock_gate u_sram_gate (
+      .clock      (clk),
+      .enable     (chip_enable_q && !scan_en),
+      .test_enable(1'b0),
+      .gated_clock(sram_clock)
+    );
+
     rf_sram u_sram (
-      .clock       (clk),
+      .clock       (sram_clock),
       .chip_enable (chip_enable_q),
       .write_enable(write_enable_q),
       .address     (address_q),
