@@ -123,11 +123,13 @@ set pin_register_inset 0.0
 set pin_register_stages 3
 
 # CLOCK TREE
-# The SRAMs are left out of the tree and fed beside its leaves afterwards.
+# The SRAMs' gates are left out of the tree and fed beside its leaves
+# afterwards.
 set cts_root_port clk
 set clock_ports {clk}
 set cts_detached_masters {fakeram7_256x32}
 set cts_macro_clock_pin clk
+set cts_gate_clock_pin CLK
 set cts_cluster_size 24
 set cts_max_skew 25                   ;# ps, the tree's own
 set cts_max_slew 50                   ;# ps at register clock pins

@@ -223,6 +223,39 @@ if {[llength $pin_registers] > 0} {
   puts [format "registers at their pins: %d cells" [llength $pinned]]
 }
 
+# GATES AT THE MACRO CLOCK PINS
+# The gate in front of a detached macro's clock pin stands in the channel
+# level with that pin, beside the registers that drive the macro, so that
+# its gated net stays a few microns long.
+set gates 0
+foreach master_name $cts_detached_masters {
+  foreach inst [instances_of $master_name] {
+    set gate [macro_clock_gate $inst $cts_macro_clock_pin]
+    if {$gate == ""} {
+      continue
+    }
+    set pin_box [[$inst findITerm $cts_macro_clock_pin] getBBox]
+    set box [$inst getBBox]
+    set halo [expr {round([lindex $macro_halo 0] * [dbu])}]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+      set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
+    lappend pinned $gate
+    incr gates
+  }
+}
+if {$gates > 0} {
+  detailed_placement
+  foreach cell $pinned {
+    $cell setPlacementStatus FIRM
+  }
+  puts "gates at macro clock pins: $gates"
+}
+
 # SCAN CHAIN
 scan_stitch
 set chain_length [scan_trace]

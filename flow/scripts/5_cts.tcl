@@ -10,13 +10,19 @@ set chain_length [scan_trace]
 
 # DETACHED MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked the bank's
-# SRAMs well ahead of the registers. The clock pins of the detached masters
-# are cut off here and hung on the register tree once it stands.
+# SRAMs well ahead of the registers. The clock input of each detached master
+# is cut off here and hung on the register tree once it stands: the clock pin
+# of the gate in front of the macro where there is one, else the macro's own.
 set block [ord::get_db_block]
 set detached {}
 foreach master_name $cts_detached_masters {
   foreach inst [instances_of $master_name] {
-    set iterm [$inst findITerm $cts_macro_clock_pin]
+    set gate [macro_clock_gate $inst $cts_macro_clock_pin]
+    if {$gate != ""} {
+      set iterm [$gate findITerm $cts_gate_clock_pin]
+    } else {
+      set iterm [$inst findITerm $cts_macro_clock_pin]
+    }
     $iterm disconnect
     lappend detached $iterm
   }
@@ -91,12 +97,12 @@ clock_tree_synthesis -buf_list $tech_clock_buffers -root_buf $tech_clock_root_bu
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Each detached pin gets a buffer of its own beside the pin, fed from the net
-# that feeds the nearest leaf buffer of the ungated register tree, so that it
-# sees the same stages as the registers there. A leaf drives register clock
-# pins, not only clock gates or further buffers. The buffer is the strongest
-# clock buffer, because a macro clock pin can load it like 40 register pins
-# (the SRAM's does).
+# Each detached pin is fed from the net that feeds the nearest leaf buffer of
+# the ungated register tree, so that it sees the same stages as the
+# registers there. A leaf drives register clock pins, not only clock gates or
+# further buffers. A gate's pin joins that net itself. A macro's own pin gets
+# a buffer beside it, of the strongest clock buffer, because a macro clock
+# pin can load it like 40 register pins (the SRAM's does).
 set leaves {}
 foreach net [ungated_clock_nets $cts_root_port] {
   set driver [net_driver $net]
@@ -130,6 +136,11 @@ foreach iterm $detached {
     if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] != "NULL"} {
       set feed [$leaf_iterm getNet]
     }
+  }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $feed
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed beside [$nearest getName]"
+    continue
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tech_clock_root_buffer] "clkbuf_macro_[incr index]"]
   set net [odb::dbNet_create $block "clknet_macro_$index"]

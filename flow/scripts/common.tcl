@@ -160,6 +160,21 @@ proc instances_of {master_name} {
   return $ordered
 }
 
+# The clock gate that drives a macro's clock pin, or "" where the tree
+# reaches the pin itself.
+proc macro_clock_gate {inst pin_name} {
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net == "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # PINS
 # Spread the ports evenly over one edge between lo and hi (um), each on the
 # nearest track of the layer that no earlier call has taken.
