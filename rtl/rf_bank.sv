@@ -77,6 +77,20 @@ module rf_bank #(
     rd_rot_q    <= rd_rot;
     rd_pos_q    <= rd_pos;
     rd_count_q  <= rd_count;
+  end
+
+  // The write-back registers load only with a beat, because every use of
+  // them is qualified by wb_valid_q.
+  logic wb_clock;
+
+  rf_clock_gate u_wb_gate (
+    .clock      (clk),
+    .enable     (wb_valid),
+    .test_enable(scan_en),
+    .gated_clock(wb_clock)
+  );
+
+  always_ff @(posedge wb_clock) begin
     wb_addr_q   <= wb_addr;
     wb_beat_q   <= wb_beat;
     wb_rot_q    <= wb_rot;
@@ -95,6 +109,7 @@ module rf_bank #(
   rf_bank_flags u_flags (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .scan_en       (scan_en),
     .lookup_address(rd_addr_q),
     .lookup_value  (stream_uniform),
     .flag_write    (flag_write),

@@ -2,6 +2,7 @@
 module rf_bank_flags (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [5:0] lookup_address,
   output logic       lookup_value,
   input  logic       flag_write,
@@ -10,8 +11,17 @@ module rf_bank_flags (
 );
 
   logic [63:0] flags_q;
+  logic        flags_clock;
 
-  always_ff @(posedge clk) begin
+  // The flags are clocked only for a write or a reset.
+  rf_clock_gate u_gate (
+    .clock      (clk),
+    .enable     (flag_write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clock(flags_clock)
+  );
+
+  always_ff @(posedge flags_clock) begin
     if (!rst_n) begin
       flags_q <= '0;
     end else if (flag_write) begin
