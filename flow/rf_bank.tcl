@@ -60,10 +60,10 @@ set pdn_macro_halo 1.0
 # The supply pin straps are cut into 5.4 um shapes and gathered into 16 pins
 # a rail of equal power, four columns by four bands, so that the top's IR
 # analysis joins the bank's current where it is drawn. Each SRAM counts
-# 3.0 mW and the cells 2.4 mW in all (run r13).
+# 2.5 mW and the cells 2.8 mW in all (run r25).
 set pdn_pin_segment 5.4
 set pdn_pin_groups {4 4}
-set pdn_pin_power {fakeram7_256x32 3.0 cells 2.4}
+set pdn_pin_power {fakeram7_256x32 2.5 cells 2.8}
 set pdn_channel_straps {}
 set pdn_mesh_straps {}
 set pdn_pin_clearance 0.1            ;# port pins from straps and other pins

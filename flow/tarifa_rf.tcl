@@ -106,7 +106,11 @@ set clock_capacitance_scale 0.85
 
 # PLACEMENT
 set place_density 0.60
-set setup_margin 32.0                 ;# ps, placement read 32 ps over sign-off (run r14)
+# Placement reads 72.3 ps over sign-off (run r15), because the hold buffers
+# that the tree stage adds on the west ports' paths are not there yet. The
+# later stages repair that, so placement keeps less than it reads (Tarifa-RF
+# timing correlation, section Results).
+set setup_margin 32.0                 ;# ps
 # Repairs before routing keep a share of each slew and capacitance limit in
 # hand, because the fitted wire values carry no pessimism of their own.
 set slew_margin 20                    ;# percent
@@ -140,8 +144,10 @@ set scan_async_ports {rst_n}
 # eastern banks' merges stand in the east column beside their ports and pass
 # the row's buses on toward the middle of the column.
 set channel_groups {}
+# The receive register and its clock gate (bank_q, u_gate) stand beside the
+# bank, and the merge logic at the corner.
 foreach index {0 1 2 5 6 7} {
-  lappend channel_groups [list "u_crossbar.u_merge$index/bank_q*" u_bank$index beside]
+  lappend channel_groups [list "u_crossbar.u_merge$index/\[bu\]*" u_bank$index beside]
   lappend channel_groups [list "u_crossbar.u_merge$index/*" u_bank$index corner]
 }
 foreach index {3 4} {
