@@ -137,7 +137,19 @@ foreach iterm $detached {
       set feed [$leaf_iterm getNet]
     }
   }
+  # A gate and the buffer behind it take about as long as one buffer of the
+  # tree and the leaf, so the gate joins the net one buffer further up.
+  # Behind the leaf's own input net the SRAM pins of the bank lay 90 ps
+  # after the registers that drive them at ss (run r25).
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set upper [net_driver $feed]
+    if {$upper != "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      foreach upper_iterm [[$upper getInst] getITerms] {
+        if {[$upper_iterm isInputSignal] && [$upper_iterm getNet] != "NULL"} {
+          set feed [$upper_iterm getNet]
+        }
+      }
+    }
     $iterm connect $feed
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed beside [$nearest getName]"
     continue
@@ -160,7 +172,8 @@ foreach iterm $detached {
 global_connect
 
 # A gated clock with few sinks can be left without a tree, so its gate
-# drives the registers itself. Each such net gets one buffer.
+# drives the registers itself. Each such net gets one buffer, of the
+# strongest clock buffer where it drives a macro's clock pin.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -170,16 +183,19 @@ foreach net [$block getNets] {
     continue
   }
   set buffered 0
+  set cell [lindex $tech_clock_buffers 0]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
       set buffered 1
     }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set cell $tech_clock_root_buffer
+    }
   }
   if {!$buffered} {
     set name [[$driver getInst] getName]
-    puts "gated clock of $name has no tree, buffered"
-    insert_buffer -net [$net getName] -buffer_cell [lindex $tech_clock_buffers 0] \
-      -buffer_name clkbuf_gate -net_name clknet_gate
+    puts "gated clock of $name has no tree, buffered with $cell"
+    insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name clkbuf_gate -net_name clknet_gate
   }
 }
 
