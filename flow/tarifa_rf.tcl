@@ -144,10 +144,8 @@ set scan_async_ports {rst_n}
 # eastern banks' merges stand in the east column beside their ports and pass
 # the row's buses on toward the middle of the column.
 set channel_groups {}
-# The receive register and its clock gate (bank_q, u_gate) stand beside the
-# bank, and the merge logic at the corner.
 foreach index {0 1 2 5 6 7} {
-  lappend channel_groups [list "u_crossbar.u_merge$index/\[bu\]*" u_bank$index beside]
+  lappend channel_groups [list "u_crossbar.u_merge$index/bank_q*" u_bank$index beside]
   lappend channel_groups [list "u_crossbar.u_merge$index/*" u_bank$index corner]
 }
 foreach index {3 4} {

@@ -2,7 +2,6 @@
 module rf_crossbar (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   // SCHEDULE, VALID IN THE CYCLE OF op_start
   input  logic              op_start,
@@ -85,8 +84,6 @@ module rf_crossbar (
   // BUS SELECTS AND LOADS
   // A disabled bus keeps an all-zero select and so loads zero.
   logic [2:0][7:0] select;
-  logic [2:0][7:0] select_next;
-  logic [7:0]      bank_load;
   logic            position_b;
   logic [1:0]      position_c;
   logic [2:0]      load;
@@ -116,24 +113,13 @@ module rf_crossbar (
       position_c <= '0;
     end else begin
       load <= load_next;
-      select <= select_next;
       if (start_q) begin
+        for (int bus = 0; bus < 3; bus++) begin
+          select[bus] <= bus_on_q[bus] ? 8'd1 << bus_bank_q[bus] : 8'd0;
+        end
         position_b <= bus_b_position_q;
         position_c <= bus_c_position_q;
       end
-    end
-  end
-
-  always_comb begin
-    for (int bus = 0; bus < 3; bus++) begin
-      if (start_q) begin
-        select_next[bus] = bus_on_q[bus] ? 8'd1 << bus_bank_q[bus] : 8'd0;
-      end else begin
-        select_next[bus] = select[bus];
-      end
-    end
-    for (int bank = 0; bank < 8; bank++) begin
-      bank_load[bank] = select_next[0][bank] | select_next[1][bank] | select_next[2][bank];
     end
   end
 
@@ -159,80 +145,64 @@ module rf_crossbar (
 
   rf_crossbar_merge u_merge7 (
     .clk        (clk),
-    .scan_en    (scan_en),
     .partial_in (north_partial[0]),
     .bank_data  (bank_data[7]),
-    .load       (bank_load[7]),
     .select     (bank_select[7]),
     .partial_out(north_partial[1])
   );
 
   rf_crossbar_merge u_merge6 (
     .clk        (clk),
-    .scan_en    (scan_en),
     .partial_in (north_partial[1]),
     .bank_data  (bank_data[6]),
-    .load       (bank_load[6]),
     .select     (bank_select[6]),
     .partial_out(north_partial[2])
   );
 
   rf_crossbar_merge u_merge5 (
     .clk        (clk),
-    .scan_en    (scan_en),
     .partial_in (north_partial[2]),
     .bank_data  (bank_data[5]),
-    .load       (bank_load[5]),
     .select     (bank_select[5]),
     .partial_out(north_partial[3])
   );
 
   rf_crossbar_merge u_merge4 (
     .clk        (clk),
-    .scan_en    (scan_en),
     .partial_in (north_partial[3]),
     .bank_data  (bank_data[4]),
-    .load       (bank_load[4]),
     .select     (bank_select[4]),
     .partial_out(north_partial[4])
   );
 
   rf_crossbar_merge u_merge0 (
     .clk        (clk),
-    .scan_en    (scan_en),
     .partial_in (south_partial[0]),
     .bank_data  (bank_data[0]),
-    .load       (bank_load[0]),
     .select     (bank_select[0]),
     .partial_out(south_partial[1])
   );
 
   rf_crossbar_merge u_merge1 (
     .clk        (clk),
-    .scan_en    (scan_en),
     .partial_in (south_partial[1]),
     .bank_data  (bank_data[1]),
-    .load       (bank_load[1]),
     .select     (bank_select[1]),
     .partial_out(south_partial[2])
   );
 
   rf_crossbar_merge u_merge2 (
     .clk        (clk),
-    .scan_en    (scan_en),
     .partial_in (south_partial[2]),
     .bank_data  (bank_data[2]),
-    .load       (bank_load[2]),
     .select     (bank_select[2]),
     .partial_out(south_partial[3])
   );
 
   rf_crossbar_merge u_merge3 (
     .clk        (clk),
-    .scan_en    (scan_en),
     .partial_in (south_partial[3]),
     .bank_data  (bank_data[3]),
-    .load       (bank_load[3]),
     .select     (bank_select[3]),
     .partial_out(south_partial[4])
   );

@@ -2,7 +2,6 @@
 module rf_dest_queue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // PIN TIMING
   input  logic        accept_dst,     // handshake with a destination at the pins
@@ -68,16 +67,6 @@ module rf_dest_queue (
   assign push_full = &push_mask;
   assign write_index = fill - {3'd0, pop};
 
-  // The entries are clocked only for a push or a pop.
-  logic storage_clock;
-
-  rf_clock_gate u_storage_gate (
-    .clock      (clk),
-    .enable     (push || pop),
-    .test_enable(scan_en),
-    .gated_clock(storage_clock)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
@@ -86,7 +75,7 @@ module rf_dest_queue (
     end
   end
 
-  always_ff @(posedge storage_clock) begin
+  always_ff @(posedge clk) begin
     for (int index = 0; index < 8; index++) begin
       if (push && write_index == index[3:0]) begin
         entry_warp[index] <= push_warp;

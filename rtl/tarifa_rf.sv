@@ -148,7 +148,6 @@ module tarifa_rf (
   rf_dest_queue u_dest_queue (
     .clk           (core_clk),
     .rst_n         (core_rst_n[2]),
-    .scan_en       (scan_en),
     .accept_dst    (accept_dst),
     .release_beat  (release_beat),
     .beat_seven    (beat_seven),
@@ -383,7 +382,6 @@ module tarifa_rf (
   rf_crossbar u_crossbar (
     .clk          (core_clk),
     .rst_n        (core_rst_n[4]),
-    .scan_en      (scan_en),
     .op_start     (op_start),
     .op_count     (op_count),
     .bus_on       (bus_on),
