@@ -263,3 +263,97 @@ cycle wins) was worked through and held. Rows 20 to 24 are its faults.
        the ECO's vectors must catch every mutant in the changed lines.
      - the ECO's mutant check, read for the changed lines, and
        ``make eco-hand-mutants`` (a hand-made mutant of each changed line).
+
+Release 1.2
+-----------
+
+The plan of release 1.2, which puts a clock gate in front of each SRAM and
+rebuilds both levels, had the same kind of review. Rows 25 to 29 are its
+faults. Rows 30 and 31 were found while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - If the chip-enable register sits behind the input registers' gate, a
+       read at edge 5 leaves it at 1 through the idle slots that follow, so
+       the SRAM is clocked at edges 6, 7, 8 and on and still draws about
+       2.98 mW.
+     - serious
+     - The chip-enable register loads in every cycle on the free clock, as
+       in release 1.1, and is the gate's enable.
+     - ``make sram-clocks`` (each SRAM's edges against the model's accesses,
+       none in an idle cycle), and the per-SRAM power in the run record.
+   * - 26
+     - The sign-off adds ``power.macro_mw`` on top of the SRAM's Liberty
+       power, clock energy included. An adder of 2.37 mW, sized for an idle
+       SRAM, counts an SRAM with duty *d* at 2.5 + 2.85\ *d* mW, up to
+       5.35 mW in a bank that serves a source and a destination in every
+       slot, near the case that once put the bank at 0.64% against its 0.6%
+       share.
+     - serious
+     - The adder is 2.5 mW less the least-loaded SRAM's own power in the
+       bank's sign-off run (1.27 mW), stated with the per-SRAM range in the
+       specification.
+     - ``signoff run`` power and ir at both levels, and the per-SRAM figures
+       from ``power/instances.tsv`` in the run record.
+   * - 27
+     - With the benches locked, an enable ORed instead of ANDed with
+       ``scan_en``'s inverse gives an enable of 1 in ``func``, which is
+       release 1.1's bank, and dropping the ``scan_en`` term changes only
+       shift. Neither shows at the ports of a functional run, so the bank's
+       mutant check can lose its pass.
+     - serious
+     - The specification states that a scan shift leaves every SRAM's
+       contents unchanged, and a new bank bench at the ports writes data,
+       shifts random data over the whole chain, resets and reads every row
+       back.
+     - the bank's mutant check with the new bench as an extra bench, and
+       ``make sram-gate-mutants`` (hand-made mutants of the gate enable).
+   * - 28
+     - The plan said the bank's tree loses 64 leaf sinks. A bank has eight
+       SRAM clock pins, each replaced by a gate's clock pin, so the sink
+       count stays.
+     - minor
+     - Eight SRAM pins move behind eight gates and the tree gains eight
+       gated branches.
+     - the bank's clock-tree figures in the run record.
+   * - 29
+     - About 85% of the power compared against the 45% target is the SRAM
+       model's clock energy, from a typical view only, so the target figure
+       is no more exact than that view.
+     - minor
+     - The figure is given as an estimate wherever it appears.
+     - the README's target table and the run record.
+   * - 30
+     - The first edge after ``scan_en`` falls is a functional edge. The
+       chip-enable, write-enable, address and data registers hold what the
+       shift left in them, so that edge can write one word in each SRAM, and
+       a shift followed by a reset does not by itself keep the SRAMs.
+     - minor
+     - The interface note states that a shift leaves every SRAM unchanged
+       and that the edge after it acts on the shifted values, and how a
+       pattern ending in an alternating stream leaves every chip-enable
+       register at 0. The model and the top bench take no register as
+       defined after a shift, which holds for any pattern.
+     - the new bank bench, which ends its shift with the alternating
+       stream, run on the routed netlist (run record).
+   * - 31
+     - The gate in front of an SRAM and the buffer behind it, hung where the
+       SRAM pin hung before, clocked the SRAMs 90 ps after the registers
+       that drive them at SS, and the bank's largest clock-tree latency rose
+       from 198 to 242 ps. The top's tree balances a bank by that latency,
+       so the banks' ports then launched early and the top's hold repair
+       filled its rows.
+     - serious
+     - The gate joins the tree one buffer further up and drives its SRAM
+       through a BUFx12, which brings the SRAM pins to 18 ps after the
+       registers and the latency to 204 ps.
+     - the bank's clock-tree figures and the top's hold figures in the run
+       record (runs r25 and r27).

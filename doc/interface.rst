@@ -339,10 +339,18 @@ such a beat would be tagged with the next instruction's destination (or set
 
 A scan shift must be followed by a reset. The reset pipeline is on the scan
 chain, so samples of ``rst_n`` taken while ``scan_en`` is high do not count,
-and the minimum reset must be taken with ``scan_en`` low. A shift can also
-write any SRAM word, because the SRAM enables, addresses and data are held in
-scan flip-flops. After a shift no warp register has a defined value until it
-is written.
+and the minimum reset must be taken with ``scan_en`` low.
+
+A scan shift leaves every SRAM's contents unchanged, because no SRAM is
+clocked while ``scan_en`` is high. The first edge after ``scan_en`` falls is
+a functional edge, and it acts on the SRAM enables, addresses and data as
+the shift left them in their scan flip-flops, so it can write one word in
+each SRAM. A pattern that leaves every chip-enable flip-flop at 0 keeps all
+SRAM words through the reset that follows. Shifting an alternating stream
+(0101...) for at least the chain's length does that in one of its two
+phases, because every flip-flop of an inverting chain then holds the same
+value. The model and the top-level testbench take no warp register as
+defined after a shift until it is written, which holds for any pattern.
 
 Modes
 -----
@@ -474,7 +482,10 @@ given in section `Tagging`_, and ``wb_mask[j]`` is that thread's mask bit.
   beat 0. Otherwise the flag stays clear.
 
 Reads therefore sample the SRAMs at the end of even cycles and writes at the
-end of odd cycles, and neither waits for the other.
+end of odd cycles, and neither waits for the other. An SRAM is clocked only
+at the end of a cycle in which it is read or written. A row read clocks all
+eight SRAMs of the bank, and a row write only the slots of the threads whose
+mask bit is set.
 
 A stream of register *R* started in the cycle after the last beat of *R*'s
 write-back, or later, sees the new data and the new flag. With beat 7 in an
@@ -516,5 +527,7 @@ write pipelines but not the SRAMs. A write-back cut by a reset is not
 resumed, and the next beat is beat 0 of a new write-back.
 
 The register of ``rst_n`` is on the scan chain, so a low sample taken while
-``scan_en`` is high does not count. A scan shift leaves every register and
-SRAM word undefined and must be followed by a reset.
+``scan_en`` is high does not count. A scan shift leaves every register
+undefined and must be followed by a reset. It leaves every SRAM word
+unchanged, and the first edge after ``scan_en`` falls acts on the SRAM
+inputs as the shift left them (section `Reset`_).

@@ -49,7 +49,8 @@ rotate network and port      bank     entry and half select, lane rotation, unif
                                       port register
 rotate-and-compare, assembly bank     beat rotation to thread slots, compare with the first
                                       result, row assembly, flag update
-SRAM interface               bank     eight ``rf_sram`` with registered inputs
+SRAM interface               bank     eight ``rf_sram`` with registered inputs, each
+                                      clocked through its own gate
 ============================ ======== =====================================================
 
 A bank holds no settings. Every setting that a stream or a write-back uses
@@ -172,9 +173,13 @@ trunk along it to the eight bank clock pins.
 
 Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis, mode
 ``shift`` holds both at 1. Clock gates (``rf_clock_gate``) sit on each
-row-buffer entry, the row assembly, the port register and the SRAM input
-registers. Their test enable is ``scan_en``, so every register shifts in mode
-``shift``.
+row-buffer entry, the row assembly, the port register, the SRAM input
+registers, the write-back edge registers and the uniform flags in a bank, and
+on the destination queue and each receive register at the top. Their test
+enable is ``scan_en``, so every register shifts in mode ``shift``. The gate in
+front of each SRAM's clock pin is the exception: ``scan_en`` holds its enable
+low and its test enable is tied low, so no SRAM is clocked in a shift
+(section `Release 1.2`_).
 
 Scan
 ~~~~
@@ -385,38 +390,95 @@ The interface note gives the cycles (sections Configuration packets, Error
 flag and Reset).
 
 Only the configuration decode (``rf_config``) and the next state of
-``wb_error`` (``rf_writeback``) change. No register, port, pin, clock or scan
-cell is added or removed, and the banks are those of release 1.0.
+``wb_error`` (``rf_writeback``) changed. Release 1.1 was made as a functional
+ECO on the routed top of release 1.0, because both levels were laid out and
+signed off when it was asked for. From release 1.2 on the change is part of
+``rtl/``, the model and ``tests/cases/vectors``, whose bodies equal those of
+release 1.1's vectors line for line.
 
-The change is made as a functional ECO on the routed top of release 1.0,
-because both levels were laid out and signed off when it was asked for. The
-released RTL, model, vectors and flow stay as they are, so that make still
-builds release 1.0 and its figures. The change lives in ``eco/clear_error``:
+Late changes
+~~~~~~~~~~~~
 
-================================ =============================================
-File                             Content
-================================ =============================================
-``rtl.patch``                    the RTL change, applied by make to a copy
-``eco.tcl``                      the changed registers and the new cells' names
-``design.json``                  the design file of release 1.1 (patched RTL,
-                                 model and vectors)
-``tarifa_rf_clear_error.toml``   its sign-off configuration, with the
-                                 ``[frozen]`` table against release 1.0
-================================ =============================================
-
-The model change and the bench cases are patches in the same folder, and
-the vectors that the patched model writes are in ``tests/cases/clear_error``.
-Sign-off rows that stay open for release 1.1 stand in ``signoff/pending``
-under the configuration's name, ``tarifa_rf_clear_error``.
-
-``make eco`` synthesizes the patched RTL with the top's synthesis script and
-constraints, reads the fan-in cone of each changed register's next state
-from the new netlist, and copies it into the routed database of release 1.0,
+The ECO stage stays for the next late change. ``make eco ECO=NAME`` reads
+the change from ``eco/NAME``: an RTL patch that make applies to a copy of
+the RTL, the changed registers and the new cells' names (``eco.tcl``), a
+design file and the change's sign-off configuration with its ``[frozen]``
+table. The stage synthesizes the patched RTL with the top's synthesis script
+and constraints, reads the fan-in cone of each changed register's next state
+from the new netlist, and copies it into the routed database of the release,
 where the registers keep their names. The old gates that then drive nothing
 are removed. Each new gate takes the nearest stretch of fill or decap cells
 to the pins that it connects, only the cells under it are removed, and every
 other start cell stays locked. The touched nets lose their wires and are
 routed again, and the top's finishing step fills the rows and connects the
 supplies. A repair round on the new and touched nets alone runs only when
-the routed change misses a limit.
+the routed change misses a limit. With ``ECO=NAME``, ``make signoff`` adds
+the change's build, sign-off and checks after the levels.
 
+A known limit: each new gate is placed at the mean of its nets' pins before
+it takes the nearest fill, so a gate whose nets reach far apart lands between
+them. In release 1.1 the change's nets ran about 100 um along the west column
+for that reason (run r23). Timing held, so the stage was left as it is.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power for the wearable die, which takes four of these
+blocks. Up to release 1.1 every SRAM was clocked in every cycle, and the
+kit's SRAM model draws 1.345 pJ on each clock edge, rise and fall, whatever
+``ce_in`` is. That is 2.85 mW an SRAM and about 193 mW of the top's 229 mW
+in sign-off, while under the top's workload a bank reads or writes a row in
+at most a quarter of its cycles. Release 1.2 is a full rebuild of both
+levels from the RTL. Its function is that of release 1.1.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each slot of a bank's memory unit (``rf_bank_memory``) has its own
+``rf_clock_gate`` in front of its SRAM's clock pin, eight a bank and 64 in
+all. The gate's enable is the slot's chip-enable register, which is loaded
+one cycle ahead of the access and still loads in every cycle on the free
+clock, so it falls again after every access. Behind the input registers'
+gate it would hold a 1 through the idle cycles after an access. ``scan_en``
+holds the enable low and the test enable is tied low, because no SRAM is on
+a chain. An SRAM therefore sees an edge only in a cycle in which it is read
+or written, and none in a shift, which leaves every SRAM's contents
+unchanged (Tarifa-RF interface note, section Reset). ``ce_in`` keeps its
+drive.
+
+No bank port, pin, register stage, latency or schedule changes.
+``ROW_ENTRIES`` stays 4 and the outlines stay at 7,474 and 84,211 um2.
+
+Each gate is placed in the pair channel level with its SRAM's clock pin,
+beside the slot's input registers. The tree leaves the gates out, as it
+left out the SRAM pins before, and then hangs each gate's clock pin on the
+net one buffer above the nearest leaf of the register tree. The gate drives
+its SRAM through one BUFx12. The eight SRAM pins thus move behind eight
+gates, and the tree's sinks stay as they were.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The power report of the first layout with SRAM gates gave the largest groups
+of both levels (run r25). Each register group that was clocked in cycles in
+which it loads nothing got a gate where the report showed it worth more than
+the gate, with no change of function:
+
+=================================== ======= ==========================================
+Registers                           Level   Gate enable
+=================================== ======= ==========================================
+write-back edge registers           bank    ``wb_valid``, because every use is
+(``wb_addr_q`` to ``wb_data_q``)            qualified by ``wb_valid_q``
+uniform flags (``flags_q``)         bank    a flag write or reset
+=================================== ======= ==========================================
+
+Groups that load in nearly every cycle of the workload (the write-back pin
+register and broadcast at the top, the east operand registers) stay on the
+free clock. The destination queue's entries (a push or a pop) and the
+receive registers beside the banks (while a bus selects the bank) were
+gated in a trial and then left on the free clock. The tree does not balance
+gated branches against the free one, and with 1,400 of the top's 2,430
+registers behind such gates the port reference, which is their mean clock
+arrival, moved 76 ps ahead of the ungated registers. Hold repair then needed
+3,643 buffers on the west inputs at global route, which the rows could not
+hold (run r26). A balanced trunk for those gates would be needed first.
