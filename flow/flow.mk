@@ -146,6 +146,22 @@ doc/images/tarifa_rf_congestion.png: $(BUILD)/tarifa_rf/6_groute.def $(BUILD)/ta
 	$(PYTHON) flow/congestion_picture.py --def $(BUILD)/tarifa_rf/6_groute.def --lef $(BANK_LEF) \
 	  --guides $(BUILD)/tarifa_rf/6_groute.guide --tracks $(TECH_TRACKS_TCL) --out $@
 
+# The pair channel of slots 0 and 1 in the routed bank, with the wires of
+# the SRAM gates' nets alone: the gates and their buffers at the SRAMs'
+# clock pins, beside the slots' input registers.
+SRAM_GATE_AREA ?= 8 37 26 48
+
+$(BUILD)/rf_bank/sram_gate.nets: $(BUILD)/rf_bank/6_final.def
+	awk '/^NETS /,/^END NETS/' $< | grep -E '^ *- .*(u_sram_gate|clkbuf_gate)' | awk '{ print $$2 }' > $@
+	test -s $@
+
+doc/images/rf_bank_sram_gates.png: $(BUILD)/rf_bank/6_final.def $(BUILD)/rf_bank/sram_gate.nets $(FLOW_SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(flow_lefs.rf_bank)" PICTURE_DEF=$(BUILD)/rf_bank/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.025 \
+	  PICTURE_AREA="$(SRAM_GATE_AREA)" PICTURE_NETS=$(BUILD)/rf_bank/sram_gate.nets QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(BUILD)/rf_bank/doc_gate_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/rf_bank/doc_gate_picture.log; exit 1; }
+
 .PHONY: pictures
 pictures: doc/images/tarifa_rf_place.png doc/images/rf_bank_place.png doc/images/tarifa_rf_route.png \
-  doc/images/rf_bank_route.png doc/images/tarifa_rf_congestion.png
+  doc/images/rf_bank_route.png doc/images/tarifa_rf_congestion.png doc/images/rf_bank_sram_gates.png
