@@ -168,6 +168,7 @@ class TarifaRfModel:
         self.low_since = None
         self.low_count = 0
         self.window_runs = False
+        self.sram_accesses = None   # a list to observe SRAM accesses, else None
         self._clear()
 
     @staticmethod
@@ -307,8 +308,9 @@ class TarifaRfModel:
             self._write_back(pins.wb_data, n, certain)
         self._end_of_cycle(n)
         if not certain:
-            for pending in self.writes.values():
+            for cycle, pending in self.writes.items():
                 for write in pending:
+                    self._observe_window_write(cycle - n, write)
                     self._write(*write, certain=False)
             self.writes = {}
 
@@ -364,6 +366,7 @@ class TarifaRfModel:
             if certain:
                 self.writes.setdefault(row_write_cycle(w), []).append(write)
             else:
+                self._observe_window_write(row_write_cycle(w) - w, write)
                 self._write(*write, certain=False)
         if b == 7:
             self.queue.pop(0)
@@ -381,6 +384,23 @@ class TarifaRfModel:
             return False
         first = entry.beats[0][0]
         return all(value == first for beat in entry.beats for value in beat)
+
+    # SRAM ACCESSES
+    # Recorded for the check of the SRAM clock gates and never read by the
+    # model. An entry holds the cycle that ends with the access, the bank,
+    # the slots that it clocks and whether it writes. A row read clocks all
+    # eight slots, and a write the slots of its active threads.
+
+    def _observe(self, t, reg, slots, write):
+        if self.sram_accesses is not None and slots:
+            self.sram_accesses.append((t, reg & 7, slots, write))
+
+    def _observe_window_write(self, delay, write):
+        """A write due in a reset window is made if it falls due by the end of
+        cycle s + 5, when the design stops."""
+        due = self.t + delay
+        if due <= self.low_since + RESET_WINDOW:
+            self._observe(due, write[1], write[4], True)
 
     def _write(self, warp, reg, row, values, mask, certain=True):
         word = self.sram[warp][reg]
@@ -401,9 +421,11 @@ class TarifaRfModel:
         for stream, r in self.reads.pop(n, []):
             if stream.uniform and r > 0:
                 continue
+            self._observe(self.t, stream.reg, 0xFF, False)
             word = self.sram[stream.warp][stream.reg]
             stream.rows[r] = word[8 * r:8 * r + 8]
         for write in self.writes.pop(n, []):
+            self._observe(self.t, write[1], write[4], True)
             self._write(*write)
         for warp, reg, uniform in self.flag_ops.pop(n, []):
             if uniform:
