@@ -59,8 +59,11 @@ include tools/tools.mk
 -include tb/tb.mk
 -include tb/rf_bank.mk
 include verify/verify.mk
+include tb/rf_bank_shift.mk
+include verify/sram_clocks.mk
 -include flow/check.mk
 -include flow/power.mk
+-include flow/block_power.mk
 
 # LATE CHANGES
 # ECO=NAME reads the change in eco/NAME and adds its stages, bench, checks
@@ -86,7 +89,7 @@ clean-synth:
 
 # CONTINUOUS INTEGRATION
 # The model's tests and vectors, the testbench, coverage and mutants at both
-# levels, the schedule check and proofs, the bank's equivalence, both levels' flow
+# levels, the schedule and SRAM clock checks and the proofs, the bank's equivalence, both levels' flow
 # through placement, the floorplan, SLVT, reset X and scan shift checks and
 # the early sign-off runs on the placed layouts.
 SIGNOFF ?= signoff
@@ -97,7 +100,7 @@ ci:
 	$(MAKE) vectors-check
 	$(SIGNOFF) run signoff/tarifa_rf.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/rf_bank.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) schedule-check
+	$(MAKE) schedule-check sram-clocks
 	$(MAKE) -j4 schedule-proof
 	$(MAKE) place
 	$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf
@@ -117,17 +120,22 @@ ci:
 # target fails if any step did.
 SIGNOFF_STEPS = \
   "$(MAKE) views-rf_bank build/rf_bank/6_final.gds" \
-  "$(SIGNOFF) run signoff/rf_bank.toml" \
+  "$(SIGNOFF) run signoff/rf_bank.toml $(SIGNOFF_FLAGS)" \
   "$(MAKE) views-tarifa_rf build/tarifa_rf/6_final.gds" \
-  "$(SIGNOFF) run signoff/tarifa_rf.toml" \
+  "$(SIGNOFF) run signoff/tarifa_rf.toml $(SIGNOFF_FLAGS)" \
   "$(MAKE) ir-spread" \
   "$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf" \
   "$(PYTHON) flow/check_vt_share.py $(BUILD)/rf_bank/6_final.def $(BUILD)/tarifa_rf/6_final.def" \
   "$(MAKE) reset-x reset-x-netlist" \
   "$(MAKE) -j4 schedule-proof" \
+  "$(MAKE) sram-clocks sram-gate-mutants sim-rf_bank-shift-netlist" \
   "$(MAKE) scan-shift SCAN_BANK_NETLIST=$(BUILD)/rf_bank/6_final.v SCAN_TOP_NETLIST=$(BUILD)/tarifa_rf/6_final.v" \
   "$(MAKE) -k flat-timing correlation" \
   "$(MAKE) views"
+
+# SIGNOFF_FLAGS=--record writes both levels' figures into runs/signoff.csv,
+# once, after a change that moves them.
+SIGNOFF_FLAGS ?=
 
 # With ECO=NAME, the change is made on the routed top and signed off after
 # the levels. ECO_SIGNOFF_FLAGS=--record writes its figures into

@@ -332,10 +332,11 @@ faults. Rows 30 and 31 were found while it was built.
      - The figure is given as an estimate wherever it appears.
      - the README's target table and the run record.
    * - 30
-     - The first edge after ``scan_en`` falls is a functional edge. The
+     - The edges after ``scan_en`` falls are functional edges. The
        chip-enable, write-enable, address and data registers hold what the
-       shift left in them, so that edge can write one word in each SRAM, and
-       a shift followed by a reset does not by itself keep the SRAMs.
+       shift left in them, and so does the bank's reset register, so the
+       first two edges can write two words in each SRAM, and a shift
+       followed by a reset does not by itself keep the SRAMs.
      - minor
      - The interface note states that a shift leaves every SRAM unchanged
        and that the edge after it acts on the shifted values, and how a
@@ -343,7 +344,9 @@ faults. Rows 30 and 31 were found while it was built.
        register at 0. The model and the top bench take no register as
        defined after a shift, which holds for any pattern.
      - the new bank bench, which ends its shift with the alternating
-       stream, run on the routed netlist (run record).
+       stream, run on the routed netlist: it passes with the stream ending
+       on 0 and finds two changed words in each SRAM (rows ``fc`` and
+       ``ff``) with the stream ending on 1 (run r27).
    * - 31
      - The gate in front of an SRAM and the buffer behind it, hung where the
        SRAM pin hung before, clocked the SRAMs 90 ps after the registers

@@ -342,11 +342,13 @@ chain, so samples of ``rst_n`` taken while ``scan_en`` is high do not count,
 and the minimum reset must be taken with ``scan_en`` low.
 
 A scan shift leaves every SRAM's contents unchanged, because no SRAM is
-clocked while ``scan_en`` is high. The first edge after ``scan_en`` falls is
-a functional edge, and it acts on the SRAM enables, addresses and data as
-the shift left them in their scan flip-flops, so it can write one word in
-each SRAM. A pattern that leaves every chip-enable flip-flop at 0 keeps all
-SRAM words through the reset that follows. Shifting an alternating stream
+clocked while ``scan_en`` is high. The edges after ``scan_en`` falls are
+functional edges, and they act on the SRAM enables, addresses and data as
+the shift left them in their scan flip-flops. The bank's reset register is
+on the chain too, so until it has taken a low sample the first edge can also
+load new enables from the shifted pipeline, and the first two edges can
+write two words in each SRAM. A pattern that leaves every flip-flop of the
+chain at 0 keeps all SRAM words through the reset that follows. Shifting an alternating stream
 (0101...) for at least the chain's length does that in one of its two
 phases, because every flip-flop of an inverting chain then holds the same
 value. The model and the top-level testbench take no warp register as
@@ -529,5 +531,5 @@ resumed, and the next beat is beat 0 of a new write-back.
 The register of ``rst_n`` is on the scan chain, so a low sample taken while
 ``scan_en`` is high does not count. A scan shift leaves every register
 undefined and must be followed by a reset. It leaves every SRAM word
-unchanged, and the first edge after ``scan_en`` falls acts on the SRAM
+unchanged, and the first edges after ``scan_en`` falls act on the SRAM
 inputs as the shift left them (section `Reset`_).

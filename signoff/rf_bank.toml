@@ -23,9 +23,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chain is stitched after global placement"
 
-# The SRAM's Liberty already draws more than the 2.5 mW that the
-# specification counts for each SRAM while its clock runs every cycle
-# (section Power), so no macro power is added.
+# The specification counts each SRAM at 2.5 mW for IR drop (section
+# Power). With gated clocks the least-loaded SRAM draws 1.239 mW of its own
+# in this run (run r25), so 1.27 mW is added to every SRAM, and a busy one
+# counts its own power above 2.5 mW.
+[power]
+macro_mw.fakeram7_256x32 = 1.27
 
 # Every input leaves a top register in the middle channel and every output
 # ends at the east column's select; the derivation is in the bank's SDC.
@@ -39,3 +42,10 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# A scan shift with traffic at the functional pins must leave every SRAM
+# word as it was, because scan_en holds each SRAM's clock gate shut.
+[[extra_bench]]
+top = "rf_bank_shift_tb"
+files = ["tb/rf_bank_shift_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3 +gap=3"]
