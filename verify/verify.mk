@@ -154,6 +154,12 @@ proof_defines.bank_cover = -DCHECK_CONTEXTS -DCHECK_PORT -DCOVER
 proof_defines.top_streams = -DCHECK_STREAMS
 proof_defines.top_takes = -DCHECK_TAKES
 proof_defines.top_cover = -DCHECK_TAKES -DCOVER
+# The uniform flags sit behind a clock gate (release 1.2), so the bank tasks
+# take the flag that a stream looks up as a free input, which covers every
+# flag value.
+proof_cuts.bank_contexts = bank_proof/w:dut.u_flags.lookup_value
+proof_cuts.bank_port = bank_proof/w:dut.u_flags.lookup_value
+proof_cuts.bank_cover = bank_proof/w:dut.u_flags.lookup_value
 proof_mode.bank_contexts = prove
 proof_mode.bank_port = prove
 proof_mode.top_streams = prove
@@ -174,6 +180,7 @@ $(PROOF_BUILD)/$(1).sby: FORCE
 	  $(if $(filter cover,$(proof_mode.$(1))),printf 'depth 40\n\n[engines]\nsmtbmc yices\n';,$(if $(proof_induction.$(1)),printf 'depth %s\n\n[engines]\nsmtbmc yices\n' $(proof_induction.$(1));,printf '\n[engines]\nabc pdr\n';)) \
 	  printf '\n[script]\nread_slang %s --top %s %s\n' '$(proof_defines.$(1))' $(proof_top.$(1)) '$(notdir $(call proof_inputs,$(1)))'; \
 	  printf 'prep -top %s\n' $(proof_top.$(1)); \
+	  $(if $(proof_cuts.$(1)),printf 'select -assert-count 1 %s\ncutpoint %s\nopt_clean\n' '$(proof_cuts.$(1))' '$(proof_cuts.$(1))';) \
 	  printf 'select -assert-none t:ICGx1_ASAP7_75t_R t:fakeram7_256x32\n'; \
 	  printf '\n[files]\n'; printf '%s\n' $(abspath $(call proof_inputs,$(1))); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
