@@ -351,8 +351,9 @@ Power
   every 5.96 um (run r13).
 - Top: a mesh on M8 and M9 with wide straps, since those layers carry nothing
   else, and stacks down to the banks' M6 pins and to the channels' rails.
-  The die draws about 2.7 W/mm2 (27.2 mW for each bank in run r15, 46 mW
-  in runs r11 and r12), and M8 and M9 are thin (0.4 ohm a square), so the
+  The die drew about 2.7 W/mm2 up to release 1.1 (27.2 mW for each bank in
+  run r15, 46 mW in runs r11 and r12), and sign-off counts 22.6 mW a bank
+  in release 1.2 (run r27), and M8 and M9 are thin (0.4 ohm a square), so the
   straps are 1.75 um wide. 2 um is the deck's widest M8 and M9 wire. Each
   rail has an M9 strap every 5.94 um, and M8 straps cross them every 5.4 um,
   alternating between the rails.
@@ -370,12 +371,21 @@ Power
   a 40 um pitch for each rail. We take each bump as a 16 um pad, and give
   sign-off feed points every 2 um along each M9 strap of the rail under it.
 - Each SRAM counts 2.5 mW at least. The kit's SRAM model draws 1.345 pJ
-  on every clock edge and 0.13 mW of leakage, and the bank clocks every
-  SRAM in every cycle, so its Liberty power alone is above that figure and
-  nothing is added to it. In the bank's power report each SRAM counts
-  3.01 to 3.04 mW (2.87 mW internal, 0.01 to 0.04 mW switching, 0.13 mW
-  leakage), 24.2 of the bank's 27.2 mW (run r15). Up to run r12 the sign-off power run
-  added 2.5 mW to each SRAM on top of that, and each bank counted 46.4 mW.
+  on every clock edge and 0.13 mW of leakage. Since release 1.2 an SRAM is
+  clocked only for an access, so its Liberty power lies below that figure,
+  and the sign-off adds ``power.macro_mw`` on top of it. The adder is 2.5 mW
+  less the least-loaded SRAM's own power in the bank's sign-off run, 1.27 mW.
+  In that run (the bank bench's first run) each SRAM draws 1.238 to
+  1.256 mW of its own (1.104 to 1.112 mW internal, 0.006 to 0.018 mW
+  switching, 0.129 mW leakage) and so counts 2.508 to 2.526 mW, 20.1 of the
+  bank's 22.6 mW (run r27). A busy SRAM counts its own power above 2.5 mW.
+- Up to release 1.1 every SRAM was clocked in every cycle and counted its
+  Liberty power alone, 3.01 to 3.04 mW, 24.2 of the bank's 27.2 mW (run
+  r15). Up to run r12 the sign-off power run added 2.5 mW to each SRAM on
+  top of that, and each bank counted 46.4 mW.
+- The sign-off power of each level includes the adder, and the top counts
+  each bank at its own run's power. Neither is the block's power on the
+  top's workload, which ``make block-power`` gives (section `Release 1.2`_).
 
 Release 1.1
 -----------
