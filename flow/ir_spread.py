@@ -4,6 +4,7 @@ import argparse
 import csv
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -87,9 +88,10 @@ def to_block(x, y, origin_x, origin_y, orient, width, height):
 
 # DRAWN POWER
 
-def drawn_points(bank_def, power_tsv, sizes, steps):
+def drawn_points(bank_def, power_tsv, sizes, steps, macro_watts):
     """Power points of the block: a cell at its origin, a macro spread over its outline."""
     power = {}
+    cells = {}
     lines = read(power_tsv).splitlines()
     if not lines or lines[0].split("\t")[:2] != ["instance", "cell"]:
         raise SpreadError(f"{power_tsv} is not an instance power table")
@@ -97,7 +99,12 @@ def drawn_points(bank_def, power_tsv, sizes, steps):
         fields = line.split("\t")
         if len(fields) != 6:
             raise SpreadError(f"{power_tsv}: unparsed line {line!r}")
-        power[fields[0].replace("\\", "")] = float(fields[5])
+        name = fields[0].replace("\\", "")
+        power[name] = float(fields[5]) + macro_watts.get(fields[1], 0.0)
+        cells[fields[1]] = cells.get(fields[1], 0) + 1
+    for master in macro_watts:
+        if master not in cells:
+            raise SpreadError(f"{power_tsv} has no instance of {master}, whose power the configuration adds to")
     placed = components(read(bank_def))
     points = []
     for name, watts in power.items():
@@ -149,6 +156,8 @@ def main():
     parser.add_argument("--bank-def", required=True)
     parser.add_argument("--bank-power", required=True, help="the bank's instance power table")
     parser.add_argument("--bank-lef", required=True)
+    parser.add_argument("--bank-config", required=True,
+                        help="the bank's sign-off configuration, whose power.macro_mw the IR analysis adds")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the bank's macros")
     parser.add_argument("--master", default="rf_bank")
     parser.add_argument("--pin-layer", default="M6")
@@ -165,7 +174,12 @@ def main():
         raise SpreadError(f"no size for {args.master}")
     width, height = sizes[args.master]
     pins = supply_pins(bank_lef, args.pin_layer)
-    points = drawn_points(args.bank_def, args.bank_power, sizes, 20)
+    # The IR analysis counts each macro at its Liberty power plus the
+    # configuration's adder, so the drawn power does too.
+    config = tomllib.loads(read(args.bank_config))
+    macro_watts = {master: milliwatts / 1000.0
+                   for master, milliwatts in config.get("power", {}).get("macro_mw", {}).items()}
+    points = drawn_points(args.bank_def, args.bank_power, sizes, 20, macro_watts)
     banks = {name: place for name, place in components(read(args.top_def)).items() if place[0] == args.master}
     if not banks:
         raise SpreadError(f"the top's DEF places no {args.master}")

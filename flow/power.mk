@@ -7,7 +7,7 @@
 IR_SPREAD_SIGNOFF ?= $(BUILD)/signoff/tarifa_rf
 IR_SPREAD_INPUTS = $(IR_SPREAD_SIGNOFF)/ir/VDD.current.csv $(IR_SPREAD_SIGNOFF)/ir/VSS.current.csv \
   $(CHECK_TOP_BUILD)/6_final.def $(BUILD)/rf_bank/6_final.def $(BUILD)/signoff/rf_bank/power/instances.tsv \
-  $(BANK_LEF)
+  $(BANK_LEF) signoff/rf_bank.toml
 
 .PHONY: ir-spread
 ir-spread:
@@ -17,5 +17,5 @@ ir-spread:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) flow/ir_spread.py --ir $(IR_SPREAD_SIGNOFF)/ir --top-def $(CHECK_TOP_BUILD)/6_final.def \
 	  --bank-def $(BUILD)/rf_bank/6_final.def --bank-power $(BUILD)/signoff/rf_bank/power/instances.tsv \
-	  --bank-lef $(BANK_LEF) $(foreach lef,$(filter %fakeram7_256x32.lef,$(TECH_LEFS)),--lef $(lef)) \
+	  --bank-lef $(BANK_LEF) --bank-config signoff/rf_bank.toml $(foreach lef,$(filter %fakeram7_256x32.lef,$(TECH_LEFS)),--lef $(lef)) \
 	  | tee $(CHECK_DIR)/ir_spread.txt
