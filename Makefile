@@ -131,6 +131,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) sram-clocks sram-gate-mutants sim-rf_bank-shift-netlist" \
   "$(MAKE) scan-shift SCAN_BANK_NETLIST=$(BUILD)/rf_bank/6_final.v SCAN_TOP_NETLIST=$(BUILD)/tarifa_rf/6_final.v" \
   "$(MAKE) -k flat-timing correlation" \
+  "$(MAKE) block-power" \
   "$(MAKE) views"
 
 # SIGNOFF_FLAGS=--record writes both levels' figures into runs/signoff.csv,
