@@ -269,7 +269,7 @@ Release 1.2
 
 The plan of release 1.2, which puts a clock gate in front of each SRAM and
 rebuilds both levels, had the same kind of review. Rows 25 to 29 are its
-faults. Rows 30 and 31 were found while it was built.
+faults. Rows 30 to 33 were found while it was built.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +360,21 @@ faults. Rows 30 and 31 were found while it was built.
        registers and the latency to 204 ps.
      - the bank's clock-tree figures and the top's hold figures in the run
        record (runs r25 and r27).
+   * - 32
+     - The top of release 1.2 carries about 3,300 hold buffers from global
+       route against 2,470, and its M2 and M4 wires extracted 12.3% and
+       10.3% below the set-up values fitted on release 1.1, over the 10%
+       target.
+     - minor
+     - M2, M4 and M6 take the middle of the fits of release 1.2's two
+       layouts, the method of the other values.
+     - ``make correlation`` (runs r28 and r29).
+   * - 33
+     - The IR spread check took each SRAM at its Liberty power, 1.24 mW with
+       gated clocks, while the top's IR analysis counts it at 2.5 mW with
+       the adder, and the bank's pins are grouped for 2.5 mW, so the check
+       failed on a bank whose current was joined as planned.
+     - minor
+     - The check adds the adder of the bank's configuration, and fails when
+       the adder names a macro that the power table lacks.
+     - ``make ir-spread`` (runs r28 and r29).

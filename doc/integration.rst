@@ -303,11 +303,15 @@ passed on the routed netlists of run r11 (18,958 flops, no mismatch) and of
 run r12. No scan shift result of run r15 is recorded yet.
 
 Clock gates take ``scan_en`` as their test enable and stay open while the
-chain shifts. Capture is not a timing mode of its own, since its paths are
-those of ``func`` at the scan clock's far longer period. A shift must be
-followed by a reset with ``scan_en`` low, because the reset pipeline is on the
-chain. A shift can also write any SRAM word, so no warp register holds a
-defined value after it until it is written.
+chain shifts, except the gate in front of each SRAM, which ``scan_en`` holds
+shut. Capture is not a timing mode of its own, since its paths are those of
+``func`` at the scan clock's far longer period. A shift must be followed by a
+reset with ``scan_en`` low, because the reset pipeline is on the chain. A
+shift leaves every SRAM word unchanged, but the first two edges after
+``scan_en`` falls act on the SRAM inputs as the shift left them and can write
+two words in each SRAM, unless the pattern leaves every flip-flop of the
+chain at 0 (Tarifa-RF interface note, section Reset). The bank's shift
+testbench showed both cases on the routed bank (run r27).
 
 Power and supply
 ----------------
@@ -362,14 +366,14 @@ one bank, TT, workload                     27.15 mW         run r15
 one copy of the top, TT, workload          228.89 mW        run r15
 ========================================== ================ ======================
 
-An SRAM's 3.01 to 3.04 mW is 2.87 mW internal, 0.01 to 0.04 mW switching and
-0.13 mW leakage. The kit's SRAM model draws 1.345 pJ on every clock edge, and
-the bank clocks every SRAM in every cycle, so its Liberty power alone is above
-the specified 2.5 mW and nothing is added to it (specification, section
-Power). Up to run r12 the sign-off power run added 2.5 mW to each SRAM on top
-of its Liberty figure, and a bank counted 46.4 mW. The top counts each bank
-with the 27.15 mW of the bank's own run, and the drop of run r15 was analysed
-with these figures. Each level's power comes from its own testbench's
+Since release 1.2 each SRAM is clocked only in the cycles of its accesses.
+Its Liberty power in the bank's run is 1.238 to 1.256 mW (1.104 to 1.112 mW
+internal, 0.006 to 0.018 mW switching, 0.129 mW leakage), below the specified
+2.5 mW, so sign-off adds 1.27 mW to each (specification, section Power) and
+an SRAM counts 2.508 to 2.526 mW. The IR floor is therefore 2.5 mW an SRAM,
+and a busier SRAM counts its own power above it. The top counts each bank
+with the 22.62 mW of the bank's own run, and the drop was analysed with these
+figures. Each level's power comes from its own testbench's
 workload run (``streams`` for the bank, ``workload`` for the top) at
 0.943 ns, without cell delays, so glitch power is left out.
 
@@ -454,23 +458,24 @@ Every one of these is an estimate:
 Not signed off
 --------------
 
-The bank is signed off. In run r15 ``rf_bank`` passed every check of its
+The bank is signed off. In run r29 ``rf_bank`` passed every check of its
 sign-off run (SIGNOFF PASS), with 28 of 30 mutants caught over all modules
-and 16 of 20 in control logic against bars of 26 and 14. The bank now has its
-own testbench of twelve runs, which drives the bank's pins as the top's
-schedule does, and its mutants are judged on that testbench.
+and 15 of 20 in control logic against bars of 26 and 14. Its mutants are
+judged on its own testbench of twelve runs, which drives the bank's pins as
+the top's schedule does, and on the shift testbench of release 1.2.
 
-The top is not. In run r15 ``tarifa_rf`` is SIGNOFF OPEN on its mutant bar
+The top is not. In run r29 ``tarifa_rf`` is SIGNOFF OPEN on its mutant bar
 alone, with 24 of 30 caught over all modules (26 needed) and 17 of 20 in
 control logic. Its levels check passes, since it reads the bank's PASS. The
-six survivors over all modules are unreachable at the top's ports, and the
-sign-off command's own analysis was seen not to decide them:
+six survivors over all modules are the same changes as in releases 1.0 and
+1.1 and are unreachable at the top's ports, and the sign-off command's own
+analysis was seen not to decide them (numbers of release 1.2's draw):
 
-- Five (11, 14, 18, 19 and 22) sit in a bank's fourth read context or
+- Five (10, 14, 18, 19 and 22) sit in a bank's fourth read context or
   row-buffer entry, which the issue spacing never allocates, so they change
   no output under any input. Their proofs end at the frame or CPU limit
   without a verdict.
-- One (3) inverts a clock gate's test enable, which shows only while
+- One (2) inverts a clock gate's test enable, which shows only while
   ``scan_en`` is high. Its set-aside check ends at its CPU limit without a
   verdict.
 

@@ -399,3 +399,73 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r25
+     - 47dff61
+     - rf_bank
+     - routed, SRAM gates behind the leaves' input nets (SRAM pins 90 ps late)
+     - +131.7
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r25
+     - 47dff61
+     - tarifa_rf
+     - detailed route; the last repair could not legalize (DPL-0038)
+     - +61.4
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
+   * - r26
+     - 5cf4fbe
+     - tarifa_rf
+     - global route with the top's register gates; 1 edge over, repair taken back
+     - +10.4
+     - 0
+     - +6.0 (FF)
+     - 1
+     - n/m
+     - 84,211 (391.8 x 214.9)
+   * - r27
+     - 2bfa69f
+     - rf_bank
+     - sign-off in the build folder (record to renew)
+     - +123.8
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r27
+     - 2bfa69f
+     - tarifa_rf
+     - sign-off in the build folder (OPEN: mutants; levels and record to renew)
+     - +59.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
+   * - r28
+     - e692cc0
+     - rf_bank
+     - ``make signoff`` from a clean checkout (PASS)
+     - +123.8
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r28
+     - e692cc0
+     - tarifa_rf
+     - the same run (OPEN: mutants); IR spread and correlation capacitance failed
+     - +59.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
