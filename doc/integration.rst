@@ -6,14 +6,16 @@ Tarifa-RF integration notes
 runs at 0.943 ns at the slow corner. A shader core places four copies. Each
 copy has its own pins, clock select, reset synchronizer, scan chain and
 supply pins, and the copies share nothing inside. Every note below therefore
-holds for each copy alone. Four copies take 336,843 um2 and draw 916 mW by the
-figures of run r15.
+holds for each copy alone. Four copies take 336,843 um2 and draw 269 mW on
+the workload by the figures of run r29 (an estimate, section Power and
+supply).
 
 What the ports do cycle by cycle is defined in the Tarifa-RF interface note,
 and the sizes and budgets are derived in the Tarifa-RF specification. Figures
-here are from the closing run r15 unless another run is named. That run is one
-``make signoff`` from a clean checkout of commit 319e42c, and its layouts are
-those of the kept flow of run r14 (trial r14f).
+here are from run r29 (release 1.2) unless another run is named. That run is
+one ``make signoff`` from a clean checkout of commit 4411c02. Release 1.2
+gates each SRAM's clock and changes no port, pin, budget, latency or
+schedule of release 1.1.
 
 Outline and layers
 ------------------
@@ -118,8 +120,8 @@ no input delay. Its wire to the synchronizer's first stage is bounded to
 400 ps and has no hold check. Setup uncertainty is 28 ps and hold uncertainty
 8 ps in both modes, with 5% derates on cells and nets and 10% on the SRAMs.
 
-The top's worst setup path in run r15 starts at ``wb_valid`` and ends at
-``u_dest_queue.occupancy[2]`` (+56.1 ps at SS). The write-back inputs leave
+The top's worst setup path in run r29 starts at ``iss_cfg`` and ends at
+``u_dest_queue.occupancy[2]`` (+51.1 ps at SS). The write-back inputs leave
 the least slack inside the block.
 
 Clocks
@@ -151,15 +153,15 @@ instead.
 ============================================================ =============== ========================
 Figure                                                       Value           Run
 ============================================================ =============== ========================
-mean clock latency of the top's registers from ``clk``, SS   385.8 ps        r15 (flat timing)
-the same at FF                                               230.1 ps        r15 (flat timing)
-clock arrival spread over all 19,086 sinks, SS and FF        65.6, 58.9 ps   r15 (flat timing)
-mean clock arrival from ``clk`` at sign-off, SS              389.1 ps        r15
-mean clock arrival from ``scan_clk`` at sign-off, SS and FF  367.4, 222.8 ps r15
-clock skew at sign-off, bank and top                         23.1, 66.0 ps   r15
-latency of the bank alone from its own clock pin, SS         184.3 ps        r15
-port register skew, SS (limit 47.2 ps), bank and top         11.7, 22.6 ps   r15
-clock slew, TT (limit 60 ps), bank and top                   32.4, 47.0 ps   r15
+mean clock latency of the top's registers from ``clk``, SS   400.0 ps        r29 (flat timing)
+the same at FF                                               238.0 ps        r29 (flat timing)
+clock arrival spread over all 19,086 sinks, SS and FF        69.6, 58.1 ps   r29 (flat timing)
+mean clock arrival from ``clk`` at sign-off, SS              407.5 ps        r29
+mean clock arrival from ``scan_clk`` at sign-off, SS and FF  383.2, 230.5 ps r29
+clock skew at sign-off, bank and top                         36.1, 54.0 ps   r29
+latency of the bank alone from its own clock pin, SS         177.7 ps        r29
+port register skew, SS (limit 47.2 ps), bank and top         22.0, 18.4 ps   r29
+clock slew, TT (limit 60 ps), bank and top                   30.5, 43.2 ps   r29
 ============================================================ =============== ========================
 
 Flat timing takes its means over the top's 2,430 registers and reads the
@@ -168,7 +170,7 @@ Flat timing reads the functional constraints alone, so the delay from
 ``scan_clk`` is given by sign-off only.
 
 The chip's tree should take each copy's ``clk`` pin as a sink with about
-386 ps of insertion delay at SS and 230 ps at FF, so that the scheduler's and
+400 ps of insertion delay at SS and 238 ps at FF, so that the scheduler's and
 the ALU's registers are clocked with the block's registers, which the
 budgets assume. The top's timing views are written with the clock propagated,
 so their arcs include this delay. No record gives the insertion delay as read
@@ -290,17 +292,16 @@ separate chain description is handed off.
 ============================ ========== ==========================================
 Segment                      Flip-flops Run
 ============================ ========== ==========================================
-each bank, ``u_bank0`` to 7  2,066      r15
-the top's own registers      2,430      r15
-whole chain                  18,958     r11 and r12 (scan shift)
+each bank, ``u_bank0`` to 7  2,066      r29
+the top's own registers      2,430      r29
+whole chain                  18,958     r29 (scan shift)
 ============================ ========== ==========================================
 
 The kit's scan flip-flop has only an inverted output, and a value is inverted
 once at every stage that it passes. A pattern tool must take each bit's
 polarity from its position in the chain. The shift clock is ``scan_clk`` at
 10 ns, and one full load takes 18,958 cycles (190 us). The scan shift check
-passed on the routed netlists of run r11 (18,958 flops, no mismatch) and of
-run r12. No scan shift result of run r15 is recorded yet.
+passed on the routed netlists of run r29 (18,958 flops, no mismatch).
 
 Clock gates take ``scan_en`` as their test enable and stay open while the
 chain shifts, except the gate in front of each SRAM, which ``scan_en`` holds
@@ -342,28 +343,27 @@ Static drop is shared between the levels, since their drops add:
 ========================= ======== ======================= ===========
 Level                     Share    Static drop             Run
 ========================= ======== ======================= ===========
-``rf_bank``               0.6%     0.25% VDD, 0.27% VSS    r15
-``tarifa_rf``             2.4%     1.33% VDD, 1.04% VSS    r15
-both                      3.0%     1.60% at most           r15
+``rf_bank``               0.6%     0.22% VDD, 0.21% VSS    r29
+``tarifa_rf``             2.4%     1.55% VDD, 1.37% VSS    r29
+both                      3.0%     1.77% at most           r29
 ========================= ======== ======================= ===========
 
 The bank is analysed on its own, with its 255 ``VDD`` and 255 ``VSS`` pin
-shapes on M6 held at the ideal supply. Its worst points in run r15 are at
-``clkbuf_macro_6`` (1.77 mV on ``VDD``, 1.92 mV on ``VSS``). The worst points
-of the top are its own cells, a clock buffer (``clkbuf_leaf_116__02439_``,
-9.31 mV on ``VDD``) and a crossbar merge's buffer
-(``u_crossbar.u_merge2/rebuffer19361``, 7.28 mV on ``VSS``). The banks' pin
-nodes read 0.5 to 2.7 mV. The top's analysis starts at the bumps. The chip's
+shapes on M6 held at the ideal supply. Its worst points in run r29 are at
+``clkbuf_leaf_18_clk`` (1.52 mV on ``VDD``, 1.44 mV on ``VSS``). The worst
+points of the top are its own cells, a clock buffer
+(``clkbuf_leaf_9__02439_``, 10.8 mV on ``VDD``) and a crossbar merge's buffer
+(``u_crossbar.u_merge2/rebuffer18364``, 9.61 mV on ``VSS``). The top's analysis starts at the bumps. The chip's
 grid above them and the package lie outside the 3%.
 
 ========================================== ================ ======================
 Figure                                     Value            Source
 ========================================== ================ ======================
-each SRAM, Liberty power at the workload   3.01 to 3.04 mW  run r15
+each SRAM, Liberty power, bank's run       1.24 to 1.26 mW  run r29
+each SRAM, counted with the adder          2.51 to 2.53 mW  run r29
 each SRAM, specified                       2.5 mW at least  specification, Power
-SRAMs of one bank                          24.16 mW         run r15
-one bank, TT, workload                     27.15 mW         run r15
-one copy of the top, TT, workload          228.89 mW        run r15
+one bank, TT, bank's run, with adder       22.62 mW         run r29
+one copy of the top, TT, sign-off          192.69 mW        run r29
 ========================================== ================ ======================
 
 Since release 1.2 each SRAM is clocked only in the cycles of its accesses.
@@ -376,6 +376,41 @@ with the 22.62 mW of the bank's own run, and the drop was analysed with these
 figures. Each level's power comes from its own testbench's
 workload run (``streams`` for the bank, ``workload`` for the top) at
 0.943 ns, without cell delays, so glitch power is left out.
+
+Block power
+~~~~~~~~~~~
+
+The sign-off figures above count each SRAM at 2.5 mW at least and each bank
+at its own testbench's run, as the IR limit asks. The block's power on the
+top's workload is another figure, ``make block-power``: the routed top and
+bank netlists are linked as one hierarchy with the kit's typical Liberty,
+the top's typical SPEF is read once and the bank's once for each of the eight
+banks, and nothing is added to the SRAMs. Every pin takes the activity of
+its net from one gate-level run of the top's testbench (``+test=workload``)
+on the same netlists. The window runs from the rising edge of ``rst_n`` to
+the end of the run, 3,526 cycles of ``clk``. The timer does not carry
+activity through an SRAM from its clock to its read data, so the read data's
+switching is added from the run, and the internal power of the flop inputs
+on those nets is left out. Every figure rests on the SRAM's typical view and
+is an estimate.
+
+======================================= ============ ============
+Figure (mW)                             release 1.1  release 1.2
+======================================= ============ ============
+SRAM clock energy (SRAM internal)       182.96       35.35
+SRAM leakage                            8.25         8.25
+SRAM switching (read data)              0.81         0.38
+bank logic and clock tree               18.26        11.33
+top logic and clock tree                11.88        11.86
+total                                   222.15       67.17
+SRAM clock edges in the window          225,664      43,208
+======================================= ============ ============
+
+Release 1.1 is its ECO top with the banks of release 1.0, built from its
+commit in a build folder of its own. Release 1.2 draws 30.2% of it, under
+the target of 45%. The SRAM clock energy now follows the accesses, so a
+workload with more accesses a cycle draws more: a bank that reads or writes
+a row in every cycle clocks its SRAMs as release 1.1 did.
 
 Hand-off views
 --------------
@@ -426,7 +461,7 @@ missing or empty view or a failed read-back:
   empty cell but the SRAM.
 
 The read-back was seen to fail on a truncated Liberty and an empty SPEF. In
-run r15 the views of both levels passed it in every corner and mode.
+run r29 the views of both levels passed it in every corner and mode.
 
 Estimates
 ---------
@@ -434,12 +469,12 @@ Estimates
 =============================================== =============== ======
 Figure                                          Value           Run
 =============================================== =============== ======
-bank setup at SS, sign-off                      +137.9 ps       r15
-bank hold at FF, sign-off                       +4.4 ps         r15
-top setup at SS, sign-off                       +56.1 ps        r15
-top hold at FF, sign-off                        +12.0 ps        r15
-flat setup at SS                                +55.6 ps        r15
-flat hold at FF, in the banks and at the ports  +4.8, +17.7 ps  r15
+bank setup at SS, sign-off                      +123.8 ps       r29
+bank hold at FF, sign-off                       +4.3 ps         r29
+top setup at SS, sign-off                       +51.1 ps        r29
+top hold at FF, sign-off                        +11.4 ps        r29
+flat setup at SS                                +51.7 ps        r29
+flat hold at FF, in the banks and at the ports  +8.2, +16.6 ps  r29
 =============================================== =============== ======
 
 Every one of these is an estimate:
@@ -449,7 +484,7 @@ Every one of these is an estimate:
   5%, at the SS and FF corners alike.
 - The top's sign-off figures rest on the banks' timing views, written from
   the routed banks of the same run. Flat timing times the banks from their
-  netlists and SPEF instead and agrees to 0.5 ps in setup (run r15), but it
+  netlists and SPEF instead and agrees to 0.6 ps in setup (run r29), but it
   reads the same SRAM view.
 - The three SPEF corners carry the same parasitics.
 - The power and IR figures rest on the SRAM's one Liberty view and on the
@@ -491,10 +526,11 @@ The project's own correlation of the technology set-up meets its capacitance
 target and misses its path target (Tarifa-RF timing correlation note, section
 Results):
 
-- Capacitance against extraction (limit 10%) is within 8.4% on every layer
-  at both levels in run r15.
-- Arrival on the 500 worst setup paths (limit 5% on every path) is +5.9%
-  worst in the bank and +9.3% worst at the top in run r15. The launch clock
+- Capacitance against extraction (limit 10%) is within 7.3% on every layer
+  at both levels in run r29, after the top's M2, M4 and M6 values were
+  fitted again to release 1.2's layouts (run r28).
+- Arrival on the 500 worst setup paths (limit 5% on every path) is +6.2%
+  worst in the bank and +10.0% worst at the top in run r29. The launch clock
   still reads 9 to 14 ps late on global routes, and the worst paths cross
   high-fanout nets whose estimated trees differ from the routed ones.
 
@@ -504,4 +540,4 @@ signed-off figures.
 No record analyses the dynamic drop, checks electromigration against a
 current limit, gives the IR drop with another bump phase, or places four
 copies together in a chip. The floorplan, SLVT, reset X, scan shift and IR
-spread checks of run r15 have no result recorded yet.
+spread checks passed in run r29.

@@ -492,3 +492,19 @@ registers behind such gates the port reference, which is their mean clock
 arrival, moved 76 ps ahead of the ungated registers. Hold repair then needed
 3,643 buffers on the west inputs at global route, which the rows could not
 hold (run r26). A balanced trunk for those gates would be needed first.
+
+Power of the block
+~~~~~~~~~~~~~~~~~~
+
+The target is the whole block's power at TT on the top's workload run, the
+top and all eight banks with their own activity in that run, from a
+simulation of the routed netlists, with extracted parasitics and no adder
+(``make block-power``, Tarifa-RF integration notes, section Block power). It
+must be at most 45% of release 1.1's, measured the same way. Release 1.1
+gives 222.15 mW and release 1.2 67.17 mW, 30.2% (run r29). About 85% of
+release 1.1's figure is the SRAM model's clock energy from its typical view,
+so both figures are estimates.
+
+The IR analysis still counts each SRAM at 2.5 mW, with the adder above, and
+the shares of 0.6% in the bank and 2.4% at the top hold (0.22% and 1.55% in
+run r29).

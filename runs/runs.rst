@@ -469,3 +469,23 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r29
+     - 4411c02
+     - rf_bank
+     - ``make signoff`` from a clean checkout, release 1.2 (PASS)
+     - +123.8
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r29
+     - 4411c02
+     - tarifa_rf
+     - the same run (OPEN: mutants); correlation path target open
+     - +51.1
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
