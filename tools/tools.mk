@@ -7,6 +7,15 @@ EQCHECK ?= eqcheck
 # A layout stage is one script, which stops with exit 1 at its first error.
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
+# HOLD REPAIR
+# laypnr's hold repair also pads ends that already meet the hold margin, to
+# keep slack in hand, unless -hold_missed_only is given: on release 1.2's
+# top, global route padded 105 ends under the margin with 2,739 buffers, and
+# with the option the same repair took 135 to the same worst slack (run r30).
+# The layout scripts append these options to each hold repair, and the
+# tree stage's stamp holds them.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 GATESYN_VERSION := $(shell $(GATESYN) --version)
 PNR_VERSION := $(shell $(LAYPNR) --version)
 ifeq ($(strip $(GATESYN_VERSION)),)
