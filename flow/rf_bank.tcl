@@ -124,12 +124,17 @@ set pin_register_stages 3
 
 # CLOCK TREE
 # The SRAMs' gates are left out of the tree and fed beside its leaves
-# afterwards.
+# afterwards, two buffers above the nearest leaf's input, so that each SRAM
+# is clocked about one tree buffer ahead of the registers that drive it:
+# the SRAM's inputs need 50 ps of hold at every corner, and its write inputs
+# keep over 140 ps of setup (run r29). One level up, the SRAM pins lay
+# 18 ps after their input registers and every input needed padding.
 set cts_root_port clk
 set clock_ports {clk}
 set cts_detached_masters {fakeram7_256x32}
 set cts_macro_clock_pin clk
 set cts_gate_clock_pin CLK
+set cts_gate_levels 2
 set cts_cluster_size 24
 set cts_max_skew 25                   ;# ps, the tree's own
 set cts_max_slew 50                   ;# ps at register clock pins

@@ -36,7 +36,7 @@ route_stage = @test -n "$(PNR_RUN)" || { echo "PNR_RUN is not set"; exit 1; }; \
 # rechecked and kept does not count as changed.
 define route_level
 $(BUILD)/$(1)/5_cts.stamp: FORCE $(BUILD)/$(1)/4_place.stamp
-	$$(call content_stamp,$(BUILD)/$(1)/4_place.stamp $(FLOW_SCRIPTS)/5_cts.tcl $$(call route_inputs,$(1)),cts)
+	$$(call content_stamp,$(BUILD)/$(1)/4_place.stamp $(FLOW_SCRIPTS)/5_cts.tcl $$(call route_inputs,$(1)),cts hold=$$(HOLD_REPAIR_OPTIONS))
 
 $(BUILD)/$(1)/6_groute.stamp: FORCE $(BUILD)/$(1)/5_cts.stamp
 	$$(call content_stamp,$(BUILD)/$(1)/5_cts.stamp $(FLOW_SCRIPTS)/6_groute.tcl,groute)

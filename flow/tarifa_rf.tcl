@@ -170,6 +170,7 @@ set clock_ports {clk scan_clk}
 set cts_detached_masters {}
 set cts_macro_clock_pin clk
 set cts_gate_clock_pin CLK
+set cts_gate_levels 1
 set cts_cluster_size 24
 set cts_max_skew 30                   ;# ps, the tree's own
 set cts_max_slew 50                   ;# ps at register clock pins

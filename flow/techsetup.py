@@ -30,6 +30,17 @@ CLOCK_ROOT_BUFFER = "BUFx12_ASAP7_75t_L"
 HOLD_CELLS = ["HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R",
               "HB4xp67_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"]
 
+# Kinds of cell that the layout scripts tell apart, by the kit's names:
+# buffers and delay cells, inverters, registers and clock gates. Each list
+# written out holds the kit's cells of that kind, so that no stage script
+# matches a cell name.
+CELL_KINDS = {
+    "buffer": ["BUF*", "HB*"],
+    "inverter": ["INV*"],
+    "register": ["DFF*", "SDF*"],
+    "clock_gate": ["ICG*"],
+}
+
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L")
 FILL_STEMS = ["FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
@@ -347,6 +358,13 @@ def build(platform_dir, out_dir):
         if not fnmatch.filter(all_cells, pattern):
             fail(f"don't-use pattern {pattern} matches no cell")
 
+    kinds = {}
+    for kind, patterns in CELL_KINDS.items():
+        names = sorted(set(name for pattern in patterns for name in fnmatch.filter(all_cells, pattern)))
+        if not names:
+            fail(f"no {kind} cell in the kit")
+        kinds[kind] = names
+
     require(CLOCK_BUFFERS, all_cells, "clock buffer")
     require(HOLD_CELLS, all_cells, "hold cell")
     require([TIE_HIGH[0], TIE_LOW[0]], all_cells, "tie cell")
@@ -431,6 +449,8 @@ def build(platform_dir, out_dir):
               f"set tech_endcap_cell {tap_name}",
               f"set tech_tap_distance {distance:g}",
               f"set tech_fill_cells {tcl_list(fillers)}",
+              "",
+              "# CELL KINDS"] + [f"set tech_{kind}_cells {tcl_list(names)}" for kind, names in kinds.items()] + [
               "",
               "# LIBERTY AND LEF"]
     for (corner, vt), files in libraries.items():

@@ -133,7 +133,7 @@ proc port_path {net depth} {
   }
   foreach load [$net getITerms] {
     set cell [$load getInst]
-    if {![$load isInputSignal] || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+    if {![$load isInputSignal] || ![inst_is $cell inverter buffer]} {
       continue
     }
     foreach output [$cell getITerms] {

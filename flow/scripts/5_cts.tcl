@@ -47,7 +47,7 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
       continue
     }
     if {!$clock || !([is_register $inst] || [[$inst getMaster] isBlock]
-                     || [string match ICG* [[$inst getMaster] getName]])} {
+                     || [inst_is $inst clock_gate])} {
       set bare 1
     }
   }
@@ -77,7 +77,7 @@ foreach port [get_ports -quiet * -filter "direction == output"] {
   set net [port_net $name]
   set bare 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && ![inst_is [$iterm getInst] buffer inverter]} {
       set bare 1
     }
   }
@@ -137,21 +137,32 @@ foreach iterm $detached {
       set feed [$leaf_iterm getNet]
     }
   }
-  # A gate and the buffer behind it take about as long as one buffer of the
-  # tree and the leaf, so the gate joins the net one buffer further up.
-  # Behind the leaf's own input net the SRAM pins of the bank lay 90 ps
-  # after the registers that drive them at ss (run r25).
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    set upper [net_driver $feed]
-    if {$upper != "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+  # A gate joins the tree $cts_gate_levels buffers above the leaf's input
+  # net. One level up, a gate and the buffer behind it take about as long
+  # as one buffer of the tree and the leaf, which clocks the macro with the
+  # registers that drive it (behind the leaf's own input net the bank's SRAM
+  # pins lay 90 ps after those registers at ss, run r25). A level higher
+  # clocks the macro earlier than its input registers by one buffer, for
+  # inputs with a long hold time (the bank's SRAMs, run r30).
+  if {[inst_is [$iterm getInst] clock_gate]} {
+    for {set level 0} {$level < $cts_gate_levels} {incr level} {
+      set upper [net_driver $feed]
+      if {$upper == "" || ![is_tree_cell [$upper getInst]]} {
+        error "no tree buffer $cts_gate_levels levels above [$nearest getName] for [[$iterm getInst] getName]"
+      }
+      set next ""
       foreach upper_iterm [[$upper getInst] getITerms] {
         if {[$upper_iterm isInputSignal] && [$upper_iterm getNet] != "NULL"} {
-          set feed [$upper_iterm getNet]
+          set next [$upper_iterm getNet]
         }
       }
+      if {$next == ""} {
+        error "tree buffer [[$upper getInst] getName] has no input net"
+      }
+      set feed $next
     }
     $iterm connect $feed
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed beside [$nearest getName]"
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$feed getName], $cts_gate_levels levels above [$nearest getName]"
     continue
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tech_clock_root_buffer] "clkbuf_macro_[incr index]"]
@@ -179,7 +190,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [net_driver $net]
-  if {$driver == "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver == "" || ![inst_is [$driver getInst] clock_gate]} {
     continue
   }
   set buffered 0
@@ -225,7 +236,7 @@ estimate_parasitics -placement
 # The delay cells are barred everywhere else, so they are freed for the hold
 # repair alone.
 unset_dont_use $tech_hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 set_dont_use $tech_dont_use
 detailed_placement
 check_placement

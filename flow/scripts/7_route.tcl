@@ -62,7 +62,7 @@ if {![timing_met]} {
   scan_enable_lifted {repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin}
   repair_timing -setup -setup_margin $route_setup_margin
   unset_dont_use $tech_hold_cells
-  repair_timing -hold -hold_margin $route_hold_margin
+  repair_timing -hold -hold_margin $route_hold_margin {*}[hold_repair_options]
   set_dont_use $tech_dont_use
   detailed_placement
   check_placement

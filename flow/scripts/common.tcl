@@ -160,6 +160,34 @@ proc instances_of {master_name} {
   return $ordered
 }
 
+# HOLD REPAIR
+# Options of the layout tool's hold repair beyond OpenROAD's, given by the
+# tool set-up (tools/), so that the repair pads only the ends that miss the
+# hold margin (run r30).
+proc hold_repair_options {} {
+  if {![info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    error "HOLD_REPAIR_OPTIONS is not set"
+  }
+  return $::env(HOLD_REPAIR_OPTIONS)
+}
+
+# CELL KINDS
+# The technology set-up lists the kit's cells of each kind (buffer,
+# inverter, register, clock_gate), so that no stage script matches a cell
+# name. True where the master is of one of the kinds given.
+proc master_is {master_name args} {
+  foreach kind $args {
+    if {[lsearch -exact [set ::tech_${kind}_cells] $master_name] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc inst_is {inst args} {
+  return [master_is [[$inst getMaster] getName] {*}$args]
+}
+
 # The clock gate that drives a macro's clock pin, or "" where the tree
 # reaches the pin itself.
 proc macro_clock_gate {inst pin_name} {
@@ -168,7 +196,7 @@ proc macro_clock_gate {inst pin_name} {
     return ""
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [inst_is [$iterm getInst] clock_gate]} {
       return [$iterm getInst]
     }
   }

@@ -19,11 +19,11 @@ proc read_corners {odb} {
 
 # CLOCK NETWORK
 proc is_tree_cell {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [inst_is $inst buffer inverter]
 }
 
 proc is_register {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+  return [inst_is $inst register]
 }
 
 # Nets of the clock network reached from a port through buffers and

@@ -101,7 +101,7 @@ proc sync_first_stages {ports} {
           if {[[$iterm getMTerm] getName] == "D"} {
             lappend first $inst
           }
-        } elseif {[llength [$master getMTerms]] <= 4 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        } elseif {[llength [$master getMTerms]] <= 4 && [master_is [$master getName] buffer inverter]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
               lappend frontier [$out getNet]
@@ -132,7 +132,7 @@ proc next_stage {inst} {
       if {[is_scan_flop $load] && [[$iterm getMTerm] getName] == "D"} {
         return $load
       }
-      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+      if {[inst_is $load buffer inverter]} {
         foreach out [$load getITerms] {
           if {[$out isOutputSignal]} {
             lappend frontier [$out getNet]
@@ -145,23 +145,53 @@ proc next_stage {inst} {
 }
 
 # Order the flops in columns of scan_column_width, north in even columns and
-# south in odd ones, starting from the side of the chain's start.
+# south in odd ones, starting from the side of the chain's start, one clock
+# net after the other. A bank's flops hang on eleven clock nets (the free
+# clock and ten gates), whose branches the tree clocks up to 30 ps apart at
+# ff, and a chain in plain columns crossed between them at most links, each
+# of which then needed a hold buffer: 865 of the bank's 1,162 at the tree
+# stage, against 226 for the whole bank with the flops kept together by
+# clock net (run r30).
 proc scan_order {flops start_box} {
   set core [[ord::get_db_block] getCoreArea]
   set width [expr {[$core dx] / [dbu]}]
   set columns [expr {max(2, 2 * int(round($width / $::scan_column_width / 2.0)))}]
   set column_width [expr {double([$core dx]) / $columns}]
 
+  # Flops on one clock net (the free clock or one gate's output) stay
+  # together, groups taken by their mean x, so that a shift crosses between
+  # the tree's branches only once per group.
+  set groups {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    set name [expr {$net == "NULL" ? "" : [$net getName]}]
+    dict lappend groups $name $inst
+  }
+  set ranked {}
+  dict for {name members} $groups {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $name]
+  }
+  set rank {}
+  set index 0
+  foreach item [lsort -real -index 0 $ranked] {
+    dict set rank [lindex $item 1] [incr index]
+  }
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
+    set net [[$inst findITerm CLK] getNet]
+    set group [dict get $rank [expr {$net == "NULL" ? "" : [$net getName]}]]
     set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
     if {$column % 2} {
       set key [expr {-$y}]
     } else {
       set key $y
     }
-    lappend keyed [list $column $key $inst]
+    lappend keyed [list [expr {$group * $columns + $column}] $key $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
@@ -218,7 +248,7 @@ proc scan_free_output {} {
     set inst [$driver getInst]
     set master [$inst getMaster]
     set tie [expr {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}}]
-    set buffer [regexp {^(BUF|INV|HB)} [$master getName]]
+    set buffer [master_is [$master getName] buffer inverter]
     if {$loads || !($tie || $buffer)} {
       # the end of a chain, or a net that other cells read
       if {$net == $port_net} {
@@ -355,7 +385,7 @@ proc scan_trace {} {
             error "scan chain forks after [$inst getName]"
           }
           set next $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[inst_is $inst buffer inverter]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
               lappend frontier [$out getNet]
