@@ -62,6 +62,7 @@ include verify/verify.mk
 include tb/rf_bank_shift.mk
 include verify/sram_clocks.mk
 -include flow/check.mk
+-include flow/hold.mk
 -include flow/power.mk
 -include flow/block_power.mk
 
@@ -100,7 +101,7 @@ ci:
 	$(MAKE) vectors-check
 	$(SIGNOFF) run signoff/tarifa_rf.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/rf_bank.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) schedule-check sram-clocks
+	$(MAKE) schedule-check sram-clocks hold-classes-cases
 	$(MAKE) -j4 schedule-proof
 	$(MAKE) place
 	$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf
@@ -131,6 +132,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) sram-clocks sram-gate-mutants sim-rf_bank-shift-netlist" \
   "$(MAKE) scan-shift SCAN_BANK_NETLIST=$(BUILD)/rf_bank/6_final.v SCAN_TOP_NETLIST=$(BUILD)/tarifa_rf/6_final.v" \
   "$(MAKE) -k flat-timing correlation" \
+  "$(MAKE) hold-classes" \
   "$(MAKE) block-power" \
   "$(MAKE) views"
 

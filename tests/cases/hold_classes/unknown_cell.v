@@ -1,0 +1,13 @@
+module rf_bank (clk, d, q);
+ input clk;
+ input d;
+ output q;
+
+ wire n1;
+
+ NOSUCHCELL_ASAP7_75t_R hold1 (.A(d),
+    .Y(n1));
+ DFFHQNx1_ASAP7_75t_L r1 (.CLK(clk),
+    .D(n1),
+    .QN(q));
+endmodule
