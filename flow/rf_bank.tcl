@@ -135,6 +135,7 @@ set cts_detached_masters {fakeram7_256x32}
 set cts_macro_clock_pin clk
 set cts_gate_clock_pin CLK
 set cts_gate_levels 2
+set cts_early_registers {}
 set cts_cluster_size 24
 set cts_max_skew 25                   ;# ps, the tree's own
 set cts_max_slew 50                   ;# ps at register clock pins
@@ -142,6 +143,7 @@ set cts_setup_margin 10
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_buffer_cells {}
 set hold_margin 6                     ;# flat timing reads the bank up to 6 ps worse
+set hold_setup_margin 0
 
 # ROUTING
 set groute_adjustments {M2-M6 0.25}

@@ -55,10 +55,15 @@ set tap_reach 25.0
 # are thin (0.4 ohm a square), so the straps are 1.75 um wide, under the
 # deck's 2 um limit, with the 1 um spacing that wide straps need.
 set pdn_pin_layers {M8 M9}
+# The M5 pitch is the banks' pitch of 95.04 um over 18, so every column has
+# the same strap phase, and a pair stands 0.17 to 0.38 um inside both ends of
+# each column's rows. At 5.4 um the centre column's rows ran 4.6 um past the
+# last VDD strap, and the leaf clock buffers standing there read 10.8 mV, the
+# top's worst node (run r29).
 set pdn_stripes {
   {M1 0.018 followpins}
   {M2 0.018 followpins}
-  {M5 0.12 0.072 5.4 0.3}
+  {M5 0.12 0.072 5.28 0.444}
   {M8 1.75 mesh}
   {M9 1.75 1.2 lanes 16}
 }
@@ -74,7 +79,7 @@ set pdn_pin_groups {1 1}
 set pdn_pin_power {}
 # The middle channel's rows get M5 straps of their own between the two rows
 # of banks, reaching 0.04 um into the banks' halos.
-set pdn_channel_straps {M5 0.12 5.4 0.04}
+set pdn_channel_straps {M5 0.12 5.28 0.04}
 # M8 carries the mesh across the die. The grid generator stops its straps at
 # every bank and halo, which left each column's M9 straps joined to the rest
 # only through the middle channel (run r13), so the M8 straps are drawn on
@@ -109,11 +114,13 @@ set clock_capacitance_scale 0.85
 
 # PLACEMENT
 set place_density 0.60
-# Placement reads 72.3 ps over sign-off (run r15), because the hold buffers
-# that the tree stage adds on the west ports' paths are not there yet. The
-# later stages repair that, so placement keeps less than it reads (Tarifa-RF
-# timing correlation, section Results).
-set setup_margin 32.0                 ;# ps
+# Placement reads over sign-off because the hold buffers that the tree stage
+# adds on the west ports' paths are not there yet (72.3 ps in run r15), so
+# placement keeps some of what it reads. Since the hold repair pads only the
+# ends that miss (run r30), fewer of those buffers come, and at 32 ps the
+# placement's setup repair buffered the partial buses into the east column's
+# crowded south end, where global route overflowed by 17 gcell edges.
+set setup_margin 16.0                 ;# ps
 # Repairs before routing keep a share of each slew and capacitance limit in
 # hand, because the fitted wire values carry no pessimism of their own.
 set slew_margin 20                    ;# percent
@@ -171,6 +178,15 @@ set cts_detached_masters {}
 set cts_macro_clock_pin clk
 set cts_gate_clock_pin CLK
 set cts_gate_levels 1
+# The destination queue's occupancy registers are clocked one tree buffer
+# early. Their counter takes the issue packet from the west inputs through an
+# adder, the level's longest path (45.4 ps at global route in release 1.2),
+# and its write-back input reaches them in three gates, which with the tree's
+# own skew put them 32 ps after the port reference at ff (run r30). The hold
+# repair then padded that short path at the counter's input, on the long
+# path too, and took 48 ps of its setup. Four registers of 2,430 move the
+# port reference by well under 0.1 ps.
+set cts_early_registers {u_dest_queue.occupancy*}
 set cts_cluster_size 24
 set cts_max_skew 30                   ;# ps, the tree's own
 set cts_max_slew 50                   ;# ps at register clock pins
@@ -180,6 +196,13 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # rows under most of that wire for repeaters, so its pin buffer is stronger.
 set port_buffer_cells {test_mode BUFx8_ASAP7_75t_R}
 set hold_margin 6
+# The hold repair keeps this much setup slack where it pads, so that it pads
+# the short branches rather than a net that the longest paths share. At the
+# port pin or at the register's input, one delay cell took 39 to 48 ps from
+# the level's worst path, from the west inputs into the destination queue
+# (run r30). The figure is release 1.2's setup, less its 5 ps allowance, with
+# the 7 to 10 ps that sign-off's port reference reads below the layout's.
+set hold_setup_margin 55
 
 # ROUTING
 # M7 carries only long straight wires at the top, over the banks and along

@@ -210,6 +210,48 @@ foreach net [$block getNets] {
   }
 }
 
+# EARLY REGISTERS
+# Each register that cts_early_registers names is clocked one tree buffer
+# early: its clock pin leaves its leaf net for the net that feeds the leaf.
+# The level's settings give the reason.
+foreach pattern $cts_early_registers {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![is_register $inst]} {
+      continue
+    }
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin == "" || [$clock_pin getNet] == "NULL"} {
+      error "early register [$inst getName] has no clock net"
+    }
+    set leaf [net_driver [$clock_pin getNet]]
+    if {$leaf == "" || ![is_tree_cell [$leaf getInst]]} {
+      error "early register [$inst getName] hangs on no tree buffer"
+    }
+    set feed ""
+    foreach leaf_iterm [[$leaf getInst] getITerms] {
+      if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] != "NULL"} {
+        set feed [$leaf_iterm getNet]
+      }
+    }
+    if {$feed == ""} {
+      error "tree buffer [[$leaf getInst] getName] has no input net"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    incr moved
+  }
+  if {!$moved} {
+    error "no register matches $pattern of cts_early_registers"
+  }
+  puts "early registers $pattern: $moved, one tree buffer up"
+}
+
 # SCAN ENABLE
 # The functional constraints hold scan_en by case analysis, so repair leaves
 # its buffer tree alone, while shift mode and sign-off judge its slew. The
@@ -236,7 +278,7 @@ estimate_parasitics -placement
 # The delay cells are barred everywhere else, so they are freed for the hold
 # repair alone.
 unset_dont_use $tech_hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}[hold_repair_options]
 set_dont_use $tech_dont_use
 detailed_placement
 check_placement

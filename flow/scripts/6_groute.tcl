@@ -31,7 +31,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin
 unset_dont_use $tech_hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}[hold_repair_options]
 set_dont_use $tech_dont_use
 scan_enable_lifted {repair_design -slew_margin $slew_margin -cap_margin $cap_margin}
 detailed_placement
