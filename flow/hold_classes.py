@@ -163,6 +163,7 @@ def main():
     parser.add_argument("--partition", default="", help="master name of the hardened partition (top only)")
     parser.add_argument("--json", help="write the counts and per-buffer classes here")
     parser.add_argument("--tcl", help="write buffer and class pairs here, one pair a line")
+    parser.add_argument("--sinks", help="write class and end point pairs here, one pair a line")
     parser.add_argument("--groups", action="store_true",
                         help="also count each class's buffers by the registers that they serve")
     args = parser.parse_args()
@@ -256,6 +257,7 @@ def main():
     chains = set()
     classes = {}
     groups = collections.defaultdict(collections.Counter)
+    class_sinks = collections.defaultdict(set)
     for name in holds:
         root = chain_root(name)
         chains.add(root)
@@ -281,6 +283,7 @@ def main():
         else:
             kind = "other"
         classes[name] = kind
+        class_sinks[kind].update(f"{inst.lstrip(chr(92))}/{pin}" for inst, pin in buffer_sinks if inst != "port")
         sink = sorted(f"{inst}/{pin}" for inst, pin in buffer_sinks)[0]
         groups[kind][re.sub(r"\\?\[\d+\]|\d+", "*", sink)] += 1
 
@@ -303,6 +306,11 @@ def main():
             json.dump({"design": design, "total": len(holds),
                        "counts": {kind: counts.get(kind, 0) for kind in CLASSES},
                        "buffers": classes}, handle, indent=1, sort_keys=True)
+    if args.sinks:
+        with open(args.sinks, "w") as handle:
+            for kind in CLASSES:
+                for pin in sorted(class_sinks[kind]):
+                    handle.write(f"{kind} {{{pin}}}\n")
     if args.tcl:
         with open(args.tcl, "w") as handle:
             for name in holds:
