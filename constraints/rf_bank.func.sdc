@@ -26,10 +26,11 @@ source [file join [file dirname [info script]] rf_bank.common.sdc]
 # beside the bank, a few um from the pin, so its own share is that register's
 # setup (16 ps at the slow corner) and a short wire. Hold binds there instead:
 # the receive register is clocked from the top's tree, which is balanced to
-# the bank's insertion delay, and the top pads the path with up to five hold
-# cells, about 300 ps at the slow corner in the closing layout. The top gets
-# 650 ps for that padding and its setup, with about 330 ps to spare, which
-# leaves the bank 265 ps for clock to output and its output buffer.
+# the bank's largest insertion delay, so about two bits in five arrive early
+# by up to 40 ps at the fast corner and get one or two delay cells at the top
+# (run r30). The top gets 650 ps for that padding and its setup, with about
+# 390 ps to spare, which leaves the bank 265 ps for clock to output and its
+# output buffer.
 #
 # Hold: the top's launching register is taken to switch at the bank's mean
 # clock arrival with no delay (min 0), so the bank carries its own hold margin

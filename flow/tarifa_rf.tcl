@@ -93,12 +93,16 @@ set pdn_pin_clearance 0.1            ;# port pins from straps and other pins
 # the routed top (Tarifa-RF timing correlation, section Results). Each
 # capacitance is the middle of two layouts' fits, which moved by up to 11%
 # between them. M5, M6 and M7 run packed in the channels and columns and
-# extract up to 30% above the kit's values. M2, M4 and M6 are the middle of
+# extract up to 30% above the kit's values. M4 and M6 are the middle of
 # the fits of release 1.2's two layouts of runs r28 and r29, since the
 # larger hold repair of release 1.2 moved them 10 to 12% off release 1.1's
-# values.
+# values. Release 1.3's first layout, with most of the hold buffers gone,
+# fitted M2 at 0.1684, 10.9% over the set-up value of 0.1500 (run r30). M2
+# takes the value within 9% of that fit that lies nearest the old one, since
+# the middle of the two left global route one gcell edge over at a strip
+# corner.
 set layer_rc {
-  M2 0.0297 0.1500
+  M2 0.0297 0.1545
   M3 0.0313 0.1586
   M4 0.0180 0.1697
   M5 0.0190 0.1886
