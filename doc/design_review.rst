@@ -378,3 +378,89 @@ faults. Rows 30 to 33 were found while it was built.
      - The check adds the adder of the bank's configuration, and fails when
        the adder names a macro that the power table lacks.
      - ``make ir-spread`` (runs r28 and r29).
+
+Release 1.3
+-----------
+
+The plan of release 1.3, which takes the hold padding of release 1.2 back
+to its causes on a rebuild of both levels, had the same kind of review.
+Rows 34 to 37 are its faults. Rows 38 and 39 were found while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - Clocking the 1,024 receive registers 26.3 ps earlier (204.0 less
+       177.7 ps) moves the top's mean clock arrival, the reference of every
+       port budget, by 26.3 x 1,024 / 2,430 = 11.1 ps. The west inputs keep
+       9.5 ps of hold margin at SS, so every ``iss_`` and ``wb_`` bit and
+       ``scan_in`` would miss hold, and every output would lose 11.1 ps of
+       setup.
+     - serious
+     - No top register moves with the receive registers. In the rebuilt
+       bank the tree clocks the port registers at 192.4 ps against a
+       largest latency of 209.8 ps at SS (177.7 against 204.0 ps in
+       release 1.2), and the top pads what remains. The only registers
+       moved on purpose at the top are the four occupancy registers of the
+       destination queue, which move the reference by under 0.1 ps.
+     - the clock arrivals of the moved groups and of the reference, and the
+       top's west-input class before and after, in the run record
+       (runs r30 and r31).
+   * - 35
+     - The 26.3 ps offset, with uncertainty and derate, explains at most
+       about 80 ps at SS of the 300 ps of padding per ``op_data`` bit.
+     - serious
+     - Measured first. The top's view of a bank launches ``op_data`` within
+       0.5 ps of flat timing, so the view is not the cause. Without its
+       buffers only 719 of the 1,024 bits missed hold at FF, by at most
+       40.9 ps (mean 14.2 ps), against 3,297 buffers. The rest came from
+       the hold repair, which also padded ends that already met its margin.
+     - the class table, the need without buffers and the worst paths in the
+       run record, and the hold-buffer target (runs r30 and r31).
+   * - 36
+     - The IR limit of 1.55% equals the r29 figure, while r27 read 1.70%,
+       and the hold buffers draw too little to move it.
+     - minor
+     - The margin is made at the worst node. It lay on a centre-column rail
+       4.6 um past the last VDD M5 strap, where the leaf clock buffers of
+       the receive registers stand, and the M5 straps now take the banks'
+       pitch over 18 so that a pair stands near both ends of every column's
+       rows.
+     - ``signoff run`` ir at the top, with the worst nodes of r29 and of
+       release 1.3 in the run record (runs r30 and r31).
+   * - 37
+     - Delaying up to 336 SRAM input registers per bank by 26.3 ps moves
+       the bank's mean 4.3 ps later, which with the port registers' 1.6 ps
+       exceeds the 5 ps setup allowance, and moves the hold need onto their
+       own inputs.
+     - minor
+     - No bank register moves for the SRAMs. Each SRAM gate joins the tree
+       two buffers above the nearest leaf, one level higher than in
+       release 1.2.
+     - the bank's SRAM clock arrivals against their input registers and the
+       into-SRAM class in the run record (runs r30 and r31).
+   * - 38
+     - The bank's scan chain, stitched in plain columns, crossed between the
+       branches of the bank's eleven clock nets at most links, whose
+       arrivals lie up to 30 ps apart at FF, and 865 of the 1,162 hold
+       buffers of the tree stage sat on scan links.
+     - serious
+     - The chain keeps each clock net's flops together and crosses between
+       branches once per net.
+     - ``make hold-classes``, scan class of the bank, and
+       ``make scan-shift`` on the routed netlists (runs r30 and r31).
+   * - 39
+     - The top's longest path, from the west inputs into the destination
+       queue's counter, carried a delay cell that served a short path into
+       the same register or from the same port, 39 to 48 ps of its setup,
+       so that setup fell below release 1.2's less its allowance.
+     - serious
+     - The hold repair keeps 55 ps of setup where it pads at the top, and
+       the counter's registers are clocked one tree buffer early.
+     - top sign-off setup at SS (runs r30 and r31).
