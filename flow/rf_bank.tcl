@@ -124,17 +124,21 @@ set pin_register_stages 3
 
 # CLOCK TREE
 # The SRAMs' gates are left out of the tree and fed beside its leaves
-# afterwards, two buffers above the nearest leaf's input, so that each SRAM
-# is clocked about one tree buffer ahead of the registers that drive it:
-# the SRAM's inputs need 50 ps of hold at every corner, and its write inputs
-# keep over 140 ps of setup (run r29). One level up, the SRAM pins lay
-# 18 ps after their input registers and every input needed padding.
+# afterwards, two buffers above the nearest leaf's input, and each drives
+# its SRAM through two buffers. The SRAM's inputs need 50 ps of hold at every
+# corner, and one level up the SRAM pins lay 18 ps after the registers that
+# drive them (run r29). With one buffer behind the gate the SRAM pins came
+# 35 to 44 ps ahead of the bank's earliest registers at ss, the earliest
+# clock sinks of the whole block, and the spread across the hierarchy read
+# 98.1 and 108.8 ps in two top layouts against its limit of 100 ps. The
+# second buffer puts them about 28 ps ahead at ss and 4 ps at ff (run r30).
 set cts_root_port clk
 set clock_ports {clk}
 set cts_detached_masters {fakeram7_256x32}
 set cts_macro_clock_pin clk
 set cts_gate_clock_pin CLK
 set cts_gate_levels 2
+set cts_macro_gate_buffers 2
 set cts_early_registers {}
 set cts_cluster_size 24
 set cts_max_skew 25                   ;# ps, the tree's own

@@ -195,18 +195,28 @@ foreach net [$block getNets] {
   }
   set buffered 0
   set cell [lindex $tech_clock_buffers 0]
+  set macro 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst]]} {
       set buffered 1
     }
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       set cell $tech_clock_root_buffer
+      set macro 1
     }
   }
   if {!$buffered} {
     set name [[$driver getInst] getName]
     puts "gated clock of $name has no tree, buffered with $cell"
-    insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name clkbuf_gate -net_name clknet_gate
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name clkbuf_gate -net_name clknet_gate]
+    # Further buffers in front of a macro's buffer delay the macro's clock
+    # by the level's setting.
+    if {$macro} {
+      for {set added 1} {$added < $cts_macro_gate_buffers} {incr added} {
+        set buffer [insert_buffer -buffer_cell [lindex $tech_clock_buffers 0] \
+          -load_pins [get_pins [get_full_name $buffer]/A] -buffer_name clkbuf_gate -net_name clknet_gate]
+      }
+    }
   }
 }
 
