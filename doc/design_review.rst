@@ -442,9 +442,16 @@ Rows 34 to 37 are its faults. Rows 38 and 39 were found while it was built.
      - minor
      - No bank register moves for the SRAMs. Each SRAM gate joins the tree
        two buffers above the nearest leaf, one level higher than in
-       release 1.2.
-     - the bank's SRAM clock arrivals against their input registers and the
-       into-SRAM class in the run record (runs r30 and r31).
+       release 1.2, and drives its SRAM through two buffers. The SRAM pins
+       then come about 28 ps ahead of the bank's earliest registers at SS
+       and 4 ps ahead of the write-data registers at FF, and the into-SRAM
+       class fell from 560 to about 225 buffers a bank. With one buffer
+       behind the gate the class fell to 66, but the SRAM pins became the
+       earliest sinks of the block and the spread across the hierarchy
+       passed its 100 ps limit (108.8 ps at SS).
+     - the bank's SRAM clock arrivals against their input registers, the
+       into-SRAM class and flat timing's spread in the run record (runs r30
+       and r31).
    * - 38
      - The bank's scan chain, stitched in plain columns, crossed between the
        branches of the bank's eleven clock nets at most links, whose
