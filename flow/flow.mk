@@ -165,3 +165,22 @@ doc/images/rf_bank_sram_gates.png: $(BUILD)/rf_bank/6_final.def $(BUILD)/rf_bank
 .PHONY: pictures
 pictures: doc/images/tarifa_rf_place.png doc/images/rf_bank_place.png doc/images/tarifa_rf_route.png \
   doc/images/rf_bank_route.png doc/images/tarifa_rf_congestion.png doc/images/rf_bank_sram_gates.png
+
+# The wires of the top's hold buffers in the east column beside u_bank3,
+# where the receive registers of its merge stand, from the finished top of
+# a build folder (HOLD_PICTURE_BUILD, by default this one). Release 1.2's
+# picture came from a build of commit 4411c02.
+HOLD_PICTURE_BUILD ?= $(BUILD)
+HOLD_PICTURE_AREA ?= 378 10 392 62
+
+$(BUILD)/tarifa_rf/hold_nets.txt: FORCE
+	awk '/^NETS/,/^END NETS/' $(HOLD_PICTURE_BUILD)/tarifa_rf/6_final.def \
+	  | awk '/^ *- /{ net = $$2 } /\( hold[0-9]+ [AY] \)/{ print net }' | sort -u > $@
+	test -s $@
+
+doc/images/tarifa_rf_hold_nets_%.png: $(BUILD)/tarifa_rf/hold_nets.txt $(FLOW_SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(TECH_LEFS) $(HOLD_PICTURE_BUILD)/rf_bank/6_final.lef" PICTURE_DEF=$(HOLD_PICTURE_BUILD)/tarifa_rf/6_final.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.03 PICTURE_AREA="$(HOLD_PICTURE_AREA)" PICTURE_NETS=$< QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(BUILD)/tarifa_rf/doc_hold_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/tarifa_rf/doc_hold_picture.log; exit 1; }
