@@ -269,8 +269,9 @@ Every ``rf_bank`` port is registered at its edge. Its budgets follow from the
 top's plan: a command or write-back bit leaves a top register in the middle
 channel and crosses at most about 350 um to the farthest bank. ``op_data`` is
 taken by the top's receive register in the channel beside the bank (run r04),
-where the top needs little for setup and pads the path for hold with up to
-about 300 ps of delay cells at the slow corner (run r15). The bank's SDC gives
+where the top needs little for setup and pads the path for hold. In release
+1.3 about a third of the bits need up to 38 ps at the fast corner, one or
+two delay cells (section `Release 1.3`_). The bank's SDC gives
 the top 550 ps at the inputs and 650 ps at ``op_data``, and the bank's own
 paths from and to its ports are a single register stage.
 
@@ -508,3 +509,99 @@ so both figures are estimates.
 The IR analysis still counts each SRAM at 2.5 mW, with the adder above, and
 the shares of 0.6% in the bank and 2.4% at the top hold (0.22% and 1.55% in
 run r29).
+
+Release 1.3
+-----------
+
+Release 1.3 takes the hold padding of release 1.2 back to its causes. It is
+a layout release. The RTL, ports, pin sides, registers, latency, schedule
+and function are those of release 1.2, the testbenches are unchanged, and
+the outlines stay at 7,474 and 84,211 um2. The port budgets, their
+reference (the mean clock arrival at the level's registers), the
+uncertainties, the derates and the minimum delays of 0 are unchanged.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``make hold-classes`` counts the buffers that the router's hold repair
+placed in each level's final netlist and sorts them by the path that they
+serve (Tarifa-RF run record r30). Release 1.2 carried 1,862 in each bank
+and 4,870 at the top, 19,766 in the block. The causes, measured on release
+1.2's layouts, and the fixes:
+
+- The hold repair also padded ends that already met its margin. It now pads
+  only the ends that miss, which alone cut the top's global-route repair from
+  2,739 buffers to 135 at the same worst slack.
+- The bank's scan chain crossed between the branches of its eleven clock
+  nets, which the tree clocks up to 30 ps apart. The chain now keeps each
+  clock net's flops together.
+- The SRAM pins came up to 16 ps after the registers that drive them,
+  against the SRAM's 50 ps hold. Each SRAM gate now joins the tree one level
+  higher (see below).
+- The top's hold repair put delay cells on nets that its longest paths
+  share, from the west inputs into the destination queue's counter. It now
+  keeps 55 ps of setup where it pads, so that it pads the short branches.
+- The timing view of a bank is not a cause. It launches ``op_data`` within
+  0.5 ps of flat timing.
+
+=============== ===================== =====================
+Class           Release 1.2 (block)   Release 1.3 (block)
+=============== ===================== =====================
+scan            9,802                 110
+into an SRAM    4,480                 1,800
+bank to top     3,297                 1,185
+inputs          1,697                 1,628
+outputs         200                   7
+other           290                   0
+all             19,766                4,730 (23.9%)
+=============== ===================== =====================
+
+Two classes keep most of their need. Without the buffers, 326 of the
+top's 927 ``op_data`` end points with padding miss hold at FF by up to
+38.0 ps, because the top's tree balances each bank pin to the bank's largest
+insertion delay (209.7 ps at SS) while the port registers lie at 192.0 ps.
+The input registers of both levels lie after the port reference (the top's
+``packet`` registers 2.5 ps after the mean at SS and the bank's inputs on
+its free clock), so 166 of the top's 182 and 161 of the bank's 161 input end
+points with padding need up to 48.3 and 29.8 ps.
+
+Clock offsets
+~~~~~~~~~~~~~
+
+Two groups are clocked away from the tree's balance on purpose:
+
+==================== ========= ==================== ========================== =========================
+Group                Level     Offset               Reason                     Effect
+==================== ========= ==================== ========================== =========================
+SRAM clock pins (8)  bank      24 ps before the     the SRAM's 50 ps hold on   no effect on the port
+                               write-data registers every input                reference (the SRAMs are
+                               at SS, 4 ps at FF                               no sinks of it); the
+                                                                               spread across the
+                                                                               hierarchy stays 75.0 ps
+                                                                               at SS
+occupancy registers  top       29 ps before the     a short write-back path    the reference moves
+(4)                            mean at SS, 18 ps    into the counter, whose    0.05 ps, the spread is
+                               at FF                padding lay on the level's unchanged
+                                                    longest path
+==================== ========= ==================== ========================== =========================
+
+Each SRAM gate joins the tree two buffers above the nearest leaf, one level
+higher than in release 1.2, and drives its SRAM through two buffers. With
+one buffer the SRAM pins came 35 to 44 ps ahead of the bank's earliest
+registers and flat timing read a spread of 108.8 ps at SS, over the 100 ps
+limit (run r30). The four occupancy registers of the destination queue hang
+on the net that feeds their leaf buffer (``cts_early_registers``). No top
+register moved for the receive registers, which hold 1,024 of the top's
+2,430 and would move the reference with them.
+
+Power grid and wire values
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst static IR node of release 1.2 lay on a centre-column rail
+4.6 um past the last VDD M5 strap, where the leaf clock buffers of the
+receive registers stand, and rose from 1.33% to 1.55% with larger leaf
+buffers there. The top's M5 straps now take the banks' pitch over 18
+(5.28 um), which puts a pair near both ends of every column's rows. The
+top's M2 capacitance for estimates is 0.1545 fF/um, since release 1.3's
+first layout fitted it 10.9% above release 1.2's value.
+

@@ -142,6 +142,10 @@ t19   top    and hold repair keeping 55 ps of setup                passes       
 t20   top    M2 capacitance 0.1592                                 1 edge over at a strip
                                                                    corner
 t21   top    M2 capacitance 0.1545                                 passes                     setup +53.3, hold +5.7 ps routed
+b0    bank   SRAM gate back at release 1.2's level                 passes                     552 buffers; the top over by 9 edges
+b1    bank   SRAM gate two levels up, two buffers behind it        passes                     395 buffers, 225 into the SRAMs
+final top    the top on bank b1                                    passes                     setup +66.0, hold +4.8 ps routed;
+                                                                                              flat spread 75.0 and 68.1 ps
 ===== ====== ===================================================== ========================== ===================================
 
 The top's placement moves with any change of the bank's views, so the
@@ -149,11 +153,14 @@ trials compare settings on one bank at a time. Two layouts, t19 and t21,
 passed every check that was run on them but one: flat timing read a clock
 spread of 98.1 and 108.8 ps at SS against the 100 ps limit, with the SRAM
 pins the earliest sinks of the block. With one buffer behind each SRAM gate
-they came 35 to 44 ps ahead of the bank's earliest registers. The SRAM gate
-then drove its SRAM through two buffers, which puts the pins about 28 ps
-ahead at SS and 4 ps ahead of the write-data registers at FF (bank trial b1,
-395 buffers). Hanging the gate one level lower again (release 1.2's place)
-made the top's global route overflow at the east column by 9 edges.
+they came 35 to 44 ps ahead of the bank's earliest registers. Hanging the
+gate one level lower again (release 1.2's place, trial b0) made the top's
+global route overflow at the east column by 9 edges (not analysed further;
+the bank's views then give a later earliest clock path). The SRAM gate then drove its
+SRAM through two buffers, which puts the pins about 28 ps ahead of the
+earliest registers at SS and 4 ps ahead of the write-data registers at FF
+(trial b1). That is the layout of release 1.3, built again from a clean
+checkout in run r31.
 
 IR
 --

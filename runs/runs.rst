@@ -489,3 +489,43 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r30
+     - 39a5703
+     - rf_bank
+     - hold classes of release 1.2 measured; trials of release 1.3, last layout routed
+     - +111.4
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r30
+     - 39a5703
+     - tarifa_rf
+     - the same trials, judged at global route, the last routed (layout's timing)
+     - +66.0
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
+   * - r31
+     - e009a57
+     - rf_bank
+     - ``make signoff`` from a clean checkout, release 1.3 (PASS)
+     - +126.2
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r31
+     - e009a57
+     - tarifa_rf
+     - the same run (OPEN: mutants); correlation path target open
+     - +55.3
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
