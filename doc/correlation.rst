@@ -225,26 +225,45 @@ repairs to its margin lands at 0 or better at sign-off.
 Results
 -------
 
-Set-up values
-~~~~~~~~~~~~~
+Release 1.3 ships with the layouts of run r31, one ``make signoff`` of
+commit e009a57 from a clean checkout, and the tables of this section are
+those of its correlation and flat timing. The earlier releases follow as
+history.
 
-The set-up's layer values are the kit's. Each level's settings replace them
-with values fitted to the level's own extraction (section WIRE ESTIMATES of
-its settings), which every stage, the timing views and this check read. The
-capacitance of a layer is the middle of the fits of two layouts (r14a and
-r14b), because a new layout moved a layer's fit by up to 11%. Resistance is
-the fitted value, which did not move. C is in fF/um and R in ohm/um:
+Release 1.3 (run r31)
+~~~~~~~~~~~~~~~~~~~~~
+
+Set-up values
+^^^^^^^^^^^^^
+
+The technology set-up's layer values are the kit's. Each level's settings
+replace them with values fitted to the level's own extraction (section WIRE
+ESTIMATES of its settings), which every stage, the timing views and this
+check read. Resistance is the fitted value of run r14, which has not moved
+since. A layer's capacitance is the middle of the fits of two layouts,
+because a new layout moves a layer's fit by up to 11%, except for the top's
+M2 (below). C is in fF/um and R in ohm/um:
 
 ===== ============ ============ ============ ============ ============
 Layer Kit R        Fitted R     Kit C        Bank C       Top C
 ===== ============ ============ ============ ============ ============
-M2    46.2         29.7         0.1845       0.1808       0.1695
+M2    46.2         29.7         0.1845       0.1808       0.1545
 M3    36.3         31.3         0.1540       0.1598       0.1586
-M4    20.3         18.0         0.1894       0.1813       0.1836
+M4    20.3         18.0         0.1894       0.1813       0.1697
 M5    19.3         19.0         0.1716       0.1674       0.1886
-M6    11.9         11.9         0.1761       0.1730       0.1909
+M6    11.9         11.9         0.1761       0.1730       0.2129
 M7    12.5         12.5         0.1470       not used     0.1840
 ===== ============ ============ ============ ============ ============
+
+The bank's values and the top's M3, M5 and M7 are those of release 1.0,
+fitted to the layouts r14a and r14b. The top's M4 and M6 are the middle of
+the fits of release 1.2's layouts (runs r28 and r29), since its larger hold
+repair had moved them 10 to 12% off. The top's M2 was set for release 1.3.
+Its first routed top (trial t19 of run r30), with most of the hold buffers
+gone, fitted M2 at 0.1684, and the value of 0.1500 then set read 10.9%
+under it. The middle of the two, 0.1592, left global route one gcell edge
+over at a strip corner (trial t20). M2 therefore takes 0.1545, the value
+within 9% of that fit that lies nearest the old one.
 
 The wire models over the Steiner length are 20.1 ohm/um and 0.1731 fF/um
 for signal nets and 24.3 ohm/um and 0.1983 fF/um for clock nets in the bank,
@@ -272,8 +291,288 @@ constraints hold constant, is checked and repaired with its case lifted
 after global route and after routing, because trial r14e left 11 of its
 bank pins over the slew limit.
 
-Trials
-~~~~~~
+``rf_bank``
+^^^^^^^^^^^
+
+From the bank's layout of run r31, which signed off at +126.2 ps setup at
+SS and +1.2 ps hold at FF. The check matched 7,186 nets, whose set-up
+capacitance is 2.7% over extraction in all:
+
+===== ========= ==== ======== ======= ========= ======== =========== =======
+Layer Wire (um) Nets Set-up C C error Fitting C Set-up R Extracted R R error
+===== ========= ==== ======== ======= ========= ======== =========== =======
+M2    8,646     652  0.1808   +0.4%   0.1802    29.7     29.7        +0.0%
+M3    19,495    774  0.1598   +2.5%   0.1559    31.3     31.3        +0.1%
+M4    10,798    92   0.1813   +6.2%   0.1707    18.0     18.0        −0.2%
+M5    18,028    186  0.1674   +0.5%   0.1665    19.0     19.0        +0.0%
+M6    13,689    61   0.1730   +4.1%   0.1661    11.9     11.9        +0.2%
+===== ========= ==== ======== ======= ========= ======== =========== =======
+
+Arrival on the 500 worst setup paths (run r31):
+
+============== ========== =========== ======= ============ =========
+Estimate       Mean error Worst error Over 5% Launch clock Data path
+============== ========== =========== ======= ============ =========
+global routes  +1.95%     +7.61%      13      +6.7 ps      +1.08%
+placement      +0.55%     +7.63%      17      +1.0 ps      +0.48%
+============== ========== =========== ======= ============ =========
+
+The worst path on both estimates runs from the reader's entry select to the
+port register (``u_reader.entry_select_q[2]`` to ``u_port.port_q[114]``),
+808.5 ps extracted against 870.0 ps on global routes and 870.2 ps at
+placement.
+
+Wire models of the placement estimate (run r31, R in ohm/um and C in fF/um
+over the Steiner length):
+
+====== ===== ======== ======= ========= ======= ======== ========= =======
+Nets   Count Steiner  Routed  Set-up R  Fitting Set-up C Fitting C C error
+             (um)     (um)              R
+====== ===== ======== ======= ========= ======= ======== ========= =======
+signal 6954  62,582   63,444  20.1      19.4    0.1731   0.1696    +2.1%
+clock  144   3,145    4,503   24.3      25.1    0.2255   0.2078    +8.5%
+====== ===== ======== ======= ========= ======= ======== ========= =======
+
+Long signal nets of the paths (run r31):
+
+============== ===== ======================== ========================
+Estimate       Nets  Extracted C per um       C error
+                     (5%, median, 95%)        (5%, median, 95%)
+============== ===== ======================== ========================
+global routes  90    0.104, 0.146, 0.200      −12.4%, +10.1%, +39.4%
+placement      90    0.104, 0.146, 0.200      −13.5%, +18.6%, +66.5%
+============== ===== ======================== ========================
+
+Setup WNS at SS by stage (run r31):
+
+===================== ========= ============= ============= ===========
+Stage                 WNS (ps)  Over sign-off Margin needed Flow margin
+===================== ========= ============= ============= ===========
+placement             +139.0    +12.8         13            10
+clock tree            +103.1    −23.1         0             10
+global route          +109.3    −16.9         0             5
+detailed route        +111.4    −14.8         0
+OpenSTA, extracted    +124.5    −1.8
+sign-off              +126.2
+===================== ========= ============= ============= ===========
+
+The signed-off WNS lies 16.9 ps above the global-route prediction. Placement
+reads 12.8 ps over sign-off, 3 ps more than the 10 ps it keeps, and the
+later stages end well above their margins.
+
+``tarifa_rf``
+^^^^^^^^^^^^^
+
+From the top's layout of run r31, with the banks of the same run, which
+signed off at +55.3 ps setup at SS and +5.1 ps hold at FF. The check matched
+17,761 nets, whose set-up capacitance is 2.0% under extraction in all:
+
+===== ========= ==== ======== ======= ========= ======== =========== =======
+Layer Wire (um) Nets Set-up C C error Fitting C Set-up R Extracted R R error
+===== ========= ==== ======== ======= ========= ======== =========== =======
+M2    99,543    2291 0.1545   −6.7%   0.1656    29.7     29.7        −0.0%
+M3    60,778    1803 0.1586   +0.2%   0.1583    31.3     31.3        +0.1%
+M4    129,305   1346 0.1697   −3.8%   0.1764    18.0     18.0        −0.2%
+M5    64,598    595  0.1886   +4.4%   0.1806    19.0     19.0        +0.0%
+M6    92,273    582  0.2129   +5.3%   0.2022    11.9     11.9        +0.2%
+M7    41,944    239  0.1840   +0.1%   0.1838    12.5     12.5        −0.1%
+===== ========= ==== ======== ======= ========= ======== =========== =======
+
+Arrival on the 500 worst setup paths (run r31):
+
+============== ========== =========== ======= ============ =========
+Estimate       Mean error Worst error Over 5% Launch clock Data path
+============== ========== =========== ======= ============ =========
+global routes  +2.06%     +9.24%      29      +19.8 ps     +0.48%
+placement      +1.96%     +12.44%     64      +19.8 ps     +0.24%
+============== ========== =========== ======= ============ =========
+
+The worst paths on both estimates carry bit 107 of the write-back broadcast
+from ``u_writeback.bank_wb_data[107]`` to a bank's ``wb_data[107]`` pin,
+``u_bank4`` on global routes (996.0 ps extracted, 1,088.0 ps estimated) and
+``u_bank3`` at placement (996.1 ps extracted, 1,120.0 ps estimated).
+
+Wire models of the placement estimate (run r31):
+
+====== ===== ======== ======= ========= ======= ======== ========= =======
+Nets   Count Steiner  Routed  Set-up R  Fitting Set-up C Fitting C C error
+             (um)     (um)              R
+====== ===== ======== ======= ========= ======= ======== ========= =======
+signal 17374 465,493  474,397 20.3      20.2    0.1851   0.1852    −0.1%
+clock  183   4,791    7,597   20.7      17.6    0.2645   0.2275    +16.3%
+====== ===== ======== ======= ========= ======= ======== ========= =======
+
+Long signal nets of the paths (run r31):
+
+============== ===== ======================== ========================
+Estimate       Nets  Extracted C per um       C error
+                     (5%, median, 95%)        (5%, median, 95%)
+============== ===== ======================== ========================
+global routes  1970  0.127, 0.198, 0.264      −26.5%, −2.2%, +32.5%
+placement      1970  0.127, 0.198, 0.264      −29.9%, −6.7%, +45.7%
+============== ===== ======================== ========================
+
+Setup WNS at SS by stage (run r31):
+
+===================== ========= ============= ============= ===========
+Stage                 WNS (ps)  Over sign-off Margin needed Flow margin
+===================== ========= ============= ============= ===========
+placement             +50.4     −4.9          0             16
+clock tree            +58.1     +2.8          3             10
+global route          +75.7     +20.4         21            5
+detailed route        +66.0     +10.7         11
+OpenSTA, extracted    +65.5     +10.2
+sign-off              +55.3
+===================== ========= ============= ============= ===========
+
+The signed-off WNS lies 20.4 ps below the global-route prediction, which
+misses the target by 0.4 ps. Half of the gap is not in the wire estimate:
+flat timing and this check's timer read the worst path
+(``u_crossbar.select[7]`` to ``u_crossbar.op_a_data[6]``) at +65.5 ps on
+the same extracted wires, and sign-off at +55.3 ps. We have not traced that
+10.2 ps in r31. The other 10.2 ps lies between the global routes and the
+extracted wires. Placement now reads below sign-off, so its 16 ps margin
+(``setup_margin`` in the top's settings) is more than the rule of section
+Stage margins asks.
+
+Flat timing
+^^^^^^^^^^^
+
+Flat timing of the top with all eight banks, on the layouts of run r31. The
+reference register lies at the mean over the top's 2,430 registers at both
+corners:
+
+=========== =============================================== ============ ========
+Corner      Port reference                                  Latency      Mean
+=========== =============================================== ============ ========
+SS          ``u_crossbar.u_merge0/bank_q[113]$_DFF_P_/CLK`` 426.7 ps     426.8 ps
+FF          ``u_dest_queue.entry_mask[34]$_DFFE_PP_/CLK``   250.4 ps     250.4 ps
+=========== =============================================== ============ ========
+
+================ ============= ============
+Group            Setup at SS   Hold at FF
+================ ============= ============
+``ports``        +84.9 ps      +10.2 ps
+``inside_level`` +65.5 ps      +4.8 ps
+``top_to_banks`` +135.2 ps     +67.9 ps
+``banks_to_top`` +448.8 ps     +11.0 ps
+``inside_banks`` +193.6 ps     +4.5 ps
+================ ============= ============
+
+The clock arrival spread over the 19,086 sinks is 75.0 ps at SS and
+68.1 ps at FF. At both corners the earliest sink is an SRAM clock pin of a
+bank (``u_bank5`` slot 3 at SS, ``u_bank1`` slot 3 at FF) and the latest a
+receive register of ``u_crossbar.u_merge4``. The worst hold path at FF runs
+into an SRAM's write data (``u_bank4/u_memory.g_slot[0]``, ``wd_in[20]``).
+Hold inside the banks is 3.3 ps above the bank's own sign-off figure. The
+check passes at both corners.
+
+Against the targets
+^^^^^^^^^^^^^^^^^^^
+
+====================================================== ========================================= ==========
+Target                                                 Run r31                                   Result
+====================================================== ========================================= ==========
+clock skew across the hierarchy, flat, at SS and FF    75.0 and 68.1 ps                          pass
+setup WNS, flat, at SS                                 +65.5 ps                                  pass
+hold WNS, flat, at FF                                  +4.5 ps                                   pass
+set-up capacitance per layer against extraction        bank +6.2% (M4), top −6.7% (M2) worst     pass
+estimated arrival on the 500 worst setup paths         bank +7.63%, top +12.44% worst            fail
+signed-off setup WNS below the global-route prediction bank 16.9 ps above, top 20.4 ps below     fail (top)
+====================================================== ========================================= ==========
+
+The path target has been open since release 1.0 and stays open (see
+Findings and Open points). The margin target fails in r31 at the top alone,
+and half of its gap lies between two timings of the same extracted wires.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Every release used the fitting method and the two capacitance scales of
+release 1.0. Only the top's M2, M4 and M6 capacitance changed, each time
+after the hold repair had changed the wire around the top's nets:
+
+===== =========== =========== ===========
+Layer Release 1.0 Release 1.2 Release 1.3
+===== =========== =========== ===========
+M2    0.1695      0.1500      0.1545
+M4    0.1836      0.1697      0.1697
+M6    0.1909      0.2129      0.2129
+===== =========== =========== ===========
+
+Release 1.1 kept release 1.0's values, and its sign-off run r24 gave the
+same correlation tables as run r15. The top's capacitance error by layer in
+the runs since:
+
+============ =========== =========== =========== ===========
+Layer        r15 (1.0)   r28 (1.2)   r29 (1.2)   r30, t19
+============ =========== =========== =========== ===========
+M2           +3.4%       +12.3%      +0.5%       −10.9%
+M3           +8.4%       +3.3%       +7.3%       +6.4%
+M4           +2.5%       +10.3%      −0.8%       −2.7%
+M5           +2.0%       +8.7%       +1.0%       +2.8%
+M6           −5.1%       −8.4%       −1.5%       +7.1%
+M7           −7.8%       +5.2%       −4.1%       −1.1%
+M2 fit       0.1640      0.1510      0.1492      0.1684
+============ =========== =========== =========== ===========
+
+Paths and stage margins of the same runs. Each error pair is mean and worst
+over the 500 paths, with the count over 5% in brackets, and the last column
+is the signed-off WNS less the global-route prediction:
+
+========= ===== ======================= ======================= ============ ==============
+Run       Level Global routes           Placement               Launch clock Sign-off less
+                                                                             global route
+========= ===== ======================= ======================= ============ ==============
+r15       bank  +2.50%, +5.92% (7)      −0.15%, −5.89% (1)      +9.2 ps      +17.8 ps
+r15       top   +1.68%, +8.27% (32)     +0.76%, +9.33% (52)     +14.1 ps     +6.9 ps
+r28, r29  bank  +1.51%, +5.36% (3)      +0.03%, +6.19% (4)      +5.0 ps      +26.4 ps
+r28       top   +3.65%, +10.92% (78)    +2.32%, +8.68% (46)     +24.1 ps     −19.4 ps
+r29       top   +2.15%, +7.22% (21)     +2.57%, +9.97% (35)     +22.6 ps     +5.7 ps
+r30, t19  top   +1.92%, +7.69% (26)     +1.88%, +11.08% (86)    +19.4 ps     +11.0 ps
+========= ===== ======================= ======================= ============ ==============
+
+The launch clock column is that of the global routes.
+
+Release 1.3 trials (run r30)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With most of release 1.2's hold buffers gone, the first routed top of
+release 1.3 (trial t19) fitted M2 at 0.1684, against 0.1492 in r29. The
+set-up value of 0.1500 then read 10.9% under it, over the limit, while the
+other layers stayed within 7.1%. Its worst paths ran from ``u_crossbar.select[23]`` to
+``u_crossbar.op_c_data[5]`` on global routes (1,145.0 ps extracted against
+1,233.0 ps) and from ``u_writeback.bank_wb_data[5]`` to ``u_bank4/wb_data[5]``
+at placement (1,029.0 against 1,143.0 ps). The top signed off at +64.8 ps,
+with the layout's detailed route at +72.0 ps. M2 was then set to 0.1545
+(section Set-up values above).
+
+Release 1.2 (runs r28 and r29)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2's larger hold repair put about 3,300 hold buffers on the top at
+global route, against 2,470 before, and run r28, still on release 1.0's
+values, read the top's M2 and M4 at +12.3% and +10.3%. The limit of 10% was
+missed on both. A first refit of M2 and M4 alone took M6 to −12.1%. M2, M4
+and M6 then took the middle of two layouts' fits (commit 4411c02), and run
+r29 signed off release 1.2 with every layer of both levels within 7.3%. The
+bank kept its values, and r28 and r29 gave the same bank tables. In r29 the
+top's worst paths ran on the crossbar's buses to the east operand registers
+(``u_crossbar.u_merge0/bank_q[118]`` to ``u_crossbar.op_b_data[118]``,
+1,136.0 ps extracted against 1,218.0 ps on global routes), and the bank's
+through its reader (``u_reader.emit_wait_q[0][0]`` to
+``u_reader.slot_select_q[6]``, 848.8 ps against 894.3 ps). Flat timing of
+r29 read +51.7 ps setup at SS and +8.2 ps hold at FF, with a spread of
+69.6 and 58.1 ps.
+
+Release 1.0 (runs r13 to r16)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0's set-up values came from the trials of run r14, and its tables
+are those of trial r14f, which the closing run r15 reproduced exactly.
+
+Trials of run r14
+"""""""""""""""""
 
 Each trial of run r14 rebuilt both levels and ran sign-off's timing group and
 this check. r14a is the layout of r13 with the kit's values.
@@ -293,11 +592,10 @@ r14f   scan enable repair             +4.1% (M4)   +8.4% (M3)   +5.9%, +8.3%    
 Each figure pair is bank, top. The top of r14c stopped at global route with
 five edges over by one track (see the run record of r14).
 
-``rf_bank``
-~~~~~~~~~~~
+``rf_bank`` of release 1.0
+""""""""""""""""""""""""""
 
-From the bank's layout of trial r14f (commit 4cfe4f0), which the closing run
-r15 reproduced exactly:
+From the bank's layout of trial r14f (commit 4cfe4f0):
 
 ===== ========= ==== ======== ======= ========= ======== =========== =======
 Layer Wire (um) Nets Set-up C C error Fitting C Set-up R Extracted R R error
@@ -357,12 +655,10 @@ OpenSTA, extracted    +137.8    −0.1
 sign-off              +137.9
 ===================== ========= ============= ============= ===========
 
-``tarifa_rf``
-~~~~~~~~~~~~~
+``tarifa_rf`` of release 1.0
+""""""""""""""""""""""""""""
 
-From the top's layout of trial r14f (commit 4cfe4f0), which the closing run
-r15 reproduced exactly, with the banks of the
-same trial:
+From the top's layout of trial r14f, with the banks of the same trial:
 
 ===== ========= ==== ======== ======= ========= ======== =========== =======
 Layer Wire (um) Nets Set-up C C error Fitting C Set-up R Extracted R R error
@@ -440,34 +736,23 @@ OpenSTA, extracted    +55.6     −0.5
 sign-off              +56.1
 ===================== ========= ============= ============= ===========
 
-The signed-off WNS lies 6.9 ps above the global-route prediction, which
-meets the target.
+Placement predicted 72.3 ps above sign-off, so the rule of section Stage
+margins asked 73 ps of it, while release 1.0 kept 32 ps. The difference came
+from the hold buffers that the repair after the clock tree puts on the paths
+from the west ports, which placement, with ideal clocks and no hold repair
+yet, cannot see. The worst path at sign-off, ``wb_valid`` to
+``u_dest_queue.occupancy[2]`` (+56.1 ps), carried two of them,
+``hold46942`` and ``hold46895``, which take 52.1 and 32.2 ps at SS (sign-off
+timing report of run r19, which reproduced the layout of r15). The tree and
+global route time every hold buffer they add and repair setup to their own
+margins, so 32 ps was kept, and a placement margin of 73 ps was not tried.
 
-Placement predicts 72.3 ps above sign-off (+128.4 against +56.1 ps), so the
-rule of section Stage margins asks 73 ps of it, while the flow keeps 32 ps
-(``setup_margin`` in the top's settings). The difference comes from the
-hold buffering that the repair after the clock tree puts on the paths from
-the west ports, which placement, with ideal clocks and no hold repair yet,
-cannot see. The worst path at sign-off, ``wb_valid`` to
-``u_dest_queue.occupancy[2]`` (+56.1 ps), carries two of these buffers,
-``hold46942`` and ``hold46895``, which take 52.1 and 32.2 ps at SS, 84.3 ps
-together (sign-off timing report of run r19, which reproduced the layout of
-r15).
+Flat timing of release 1.0
+""""""""""""""""""""""""""
 
-We keep 32 ps at placement, because the stages that see the buffers repair
-what placement misses. The tree and global route time every hold buffer
-they add and repair setup to their own margins: the tree stage ends at
-+10.4 ps against its 10 ps, global route at +49.2 ps against its 5 ps, and
-the routed top signs off at +56.1 ps. The target binds at global route,
-whose prediction lies 6.9 ps below sign-off. A placement margin of 73 ps
-was not tried.
-
-Flat timing
-~~~~~~~~~~~
-
-Flat timing of the top with all eight banks, on the layouts of trial r14f
-(commit 4cfe4f0). The reference register lies at the mean over the top's
-2,430 registers at both corners:
+Flat timing of the top with all eight banks, on the layouts of trial r14f.
+The reference register lies at the mean over the top's 2,430 registers at
+both corners:
 
 =========== ========================================== ============ ========
 Corner      Port reference                             Latency      Mean
@@ -496,24 +781,30 @@ Findings
 --------
 
 - With the fitted values and the two capacitance scales, every layer's
-  capacitance is within 8.4% of extraction at both levels (r14f), and
-  within 4.4% in r14d. A layer's fit moves by several points from one layout
-  to the next.
-- Both estimates still miss the 5% on some paths: 7 and 1 of 500 in the
-  bank, 32 and 52 at the top. The launch clock is still 9 to 14 ps late on
-  global routes, where clock nets cannot be told apart from signal nets, and
-  the worst paths run through high-fanout nets (``wb_rot_q``, the merges'
-  receive registers) whose estimated trees differ from the routed ones.
-- The long nets on the paths are where the rest of the error lies (run
-  r16). At the top, the extracted capacitance of the signal nets of 30 um
-  and more spreads from 0.126 to 0.264 fF/um (5th to 95th percentile), and
-  each estimate's error on such a net from −25% to +33% on global routes
-  and from −30% to +47% at placement. A net in a sparse strip or along the
-  die's edge extracts far below its layer's mean, and one in a full channel
-  above it. No layer value or wire model follows that, so a path that
-  gathers several nets from one tail misses the 5% whatever the mean.
-- The global-route prediction lies 7 to 18 ps below sign-off, so a stage
-  that meets its margin there lands above 0 at sign-off.
+  capacitance is within 6.7% of extraction at both levels in run r31. A
+  layer's fit still moves by several points from one layout to the next,
+  and the top's M2 follows the hold repair: its fit read 0.1510 in r28,
+  0.1492 in r29, 0.1684 in t19 and 0.1656 in r31. Any change of the hold
+  repair should be followed by a look at the top's M2.
+- Both estimates still miss the 5% on some paths: 13 and 17 of 500 in the
+  bank, 29 and 64 at the top. The top's launch clock reads 19.8 ps late on
+  both estimates, against 14.1 ps on global routes in release 1.0, since
+  clock nets cannot be told apart from signal nets on global routes. The
+  top's worst paths now carry the write-back broadcast into the banks, and
+  the bank's run from the reader into the port register.
+- The long nets on the paths are where the rest of the error lies, as run
+  r16 first showed. At the top, the extracted capacitance of the signal nets
+  of 30 um and more spreads from 0.127 to 0.264 fF/um (5th to 95th
+  percentile) in r31, and each estimate's error on such a net from −27% to
+  +33% on global routes and from −30% to +46% at placement. A net in a
+  sparse strip or along the die's edge extracts far below its layer's mean,
+  and one in a full channel above it. No layer value or wire model follows
+  that, so a path that gathers several nets from one tail misses the 5%
+  whatever the mean.
+- In the bank the global-route prediction lies below sign-off, so a stage
+  that meets its margin there lands above 0. At the top it lay 20.4 ps
+  above sign-off in r31, and half of that is the difference between this
+  check's timer and sign-off on the same extracted wires.
 
 Running the checks
 ------------------
@@ -537,7 +828,12 @@ each run are written to ``build/check_scratch``. The limits can be set on the co
 Open points
 -----------
 
-- The path target is open at both levels (see Findings). The launch clock
-  on global routes and the spread of the long nets' capacitance, which no
-  per-layer or per-wire value can follow, are what limit it.
+- The path target has been open at both levels since release 1.0, and
+  release 1.3 leaves it open at +7.63% worst in the bank and +12.44% at the
+  top (run r31). The launch clock on global routes and the spread of the
+  long nets' capacitance, which no per-layer or per-wire value can follow,
+  are what limit it.
+- The margin target failed at the top in run r31, by 0.4 ps. The 10.2 ps
+  between sign-off and this check's timer on the worst path has not been
+  traced.
 - Resistance is reported but not held to a limit.
