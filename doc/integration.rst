@@ -6,16 +6,29 @@ Tarifa-RF integration notes
 runs at 0.943 ns at the slow corner. A shader core places four copies. Each
 copy has its own pins, clock select, reset synchronizer, scan chain and
 supply pins, and the copies share nothing inside. Every note below therefore
-holds for each copy alone. Four copies take 336,843 um2 and draw 269 mW on
-the workload by the figures of run r29 (an estimate, section Power and
+holds for each copy alone. Four copies take 336,843 um2 and draw 264 mW on
+the workload by the figures of run r31 (an estimate, section Power and
 supply).
 
 What the ports do cycle by cycle is defined in the Tarifa-RF interface note,
 and the sizes and budgets are derived in the Tarifa-RF specification. Figures
-here are from run r29 (release 1.2) unless another run is named. That run is
-one ``make signoff`` from a clean checkout of commit 4411c02. Release 1.2
-gates each SRAM's clock and changes no port, pin, budget, latency or
-schedule of release 1.1.
+here are from run r31 (release 1.3) unless another run is named. That run is
+one ``make signoff`` from a clean checkout of commit e009a57.
+
+Release 1.3 changes the layout alone. Its RTL, ports, pins, budgets, latency
+and schedule are those of release 1.2, which gates each SRAM's clock. The
+hold padding was taken back to its causes, and the block (eight banks and
+the top) now holds 4,730 hold buffers against 19,766 in release 1.2 (run
+r30). The changes are:
+
+- The hold repair pads only the ends that miss their margin, and the scan
+  chain takes the flops of one clock net at a time, so that a bank's chain
+  no longer crosses between the branches of its gated clocks at most links.
+- The top's M5 supply straps are placed at a 5.28 um pitch (5.4 um before).
+- Each SRAM's clock gate hangs one tree level higher and drives its SRAM
+  through two buffers.
+- The destination queue's four occupancy registers are clocked one tree
+  buffer early.
 
 Outline and layers
 ------------------
@@ -120,9 +133,11 @@ no input delay. Its wire to the synchronizer's first stage is bounded to
 400 ps and has no hold check. Setup uncertainty is 28 ps and hold uncertainty
 8 ps in both modes, with 5% derates on cells and nets and 10% on the SRAMs.
 
-The top's worst setup path in run r29 starts at ``iss_cfg`` and ends at
-``u_dest_queue.occupancy[2]`` (+51.1 ps at SS). The write-back inputs leave
-the least slack inside the block.
+The top's worst setup path in run r31 lies inside the crossbar, from
+``u_crossbar.select[7]`` to the operand register ``u_crossbar.op_a_data[6]``
+(+55.3 ps at SS). Its worst path from a port starts at ``iss_cfg`` and ends
+at ``u_writeback.beat_count[1]`` (+82.6 ps). Inside each bank the least slack
+is left by the ``wb_valid`` pin, at the write-back clock gate (+126.2 ps).
 
 Clocks
 ------
@@ -153,15 +168,15 @@ instead.
 ============================================================ =============== ========================
 Figure                                                       Value           Run
 ============================================================ =============== ========================
-mean clock latency of the top's registers from ``clk``, SS   400.0 ps        r29 (flat timing)
-the same at FF                                               238.0 ps        r29 (flat timing)
-clock arrival spread over all 19,086 sinks, SS and FF        69.6, 58.1 ps   r29 (flat timing)
-mean clock arrival from ``clk`` at sign-off, SS              407.5 ps        r29
-mean clock arrival from ``scan_clk`` at sign-off, SS and FF  383.2, 230.5 ps r29
-clock skew at sign-off, bank and top                         36.1, 54.0 ps   r29
-latency of the bank alone from its own clock pin, SS         177.7 ps        r29
-port register skew, SS (limit 47.2 ps), bank and top         22.0, 18.4 ps   r29
-clock slew, TT (limit 60 ps), bank and top                   30.5, 43.2 ps   r29
+mean clock latency of the top's registers from ``clk``, SS   426.8 ps        r31 (flat timing)
+the same at FF                                               250.4 ps        r31 (flat timing)
+clock arrival spread over all 19,086 sinks, SS and FF        75.0, 68.1 ps   r31 (flat timing)
+mean clock arrival from ``clk`` at sign-off, SS              435.7 ps        r31
+mean clock arrival from ``scan_clk`` at sign-off, SS and FF  414.5, 246.6 ps r31
+clock skew at sign-off, bank and top                         28.8, 66.4 ps   r31
+latency of the bank alone from its own clock pin, SS         188.1 ps        r31
+port register skew, SS (limit 47.2 ps), bank and top         13.7, 30.0 ps   r31
+clock slew, TT (limit 60 ps), bank and top                   34.4, 43.1 ps   r31
 ============================================================ =============== ========================
 
 Flat timing takes its means over the top's 2,430 registers and reads the
@@ -170,7 +185,7 @@ Flat timing reads the functional constraints alone, so the delay from
 ``scan_clk`` is given by sign-off only.
 
 The chip's tree should take each copy's ``clk`` pin as a sink with about
-400 ps of insertion delay at SS and 238 ps at FF, so that the scheduler's and
+427 ps of insertion delay at SS and 250 ps at FF, so that the scheduler's and
 the ALU's registers are clocked with the block's registers, which the
 budgets assume. The top's timing views are written with the clock propagated,
 so their arcs include this delay. No record gives the insertion delay as read
@@ -285,23 +300,23 @@ capture     1             0           functional, on ``scan_clk``
 
 Each copy has one scan chain, from ``scan_in`` through ``u_bank0`` to
 ``u_bank7`` and then through the top's own registers to ``scan_out``. The
-chain is stitched by location after global placement. Its order within a
-level changes with every layout and is read from the hand-off netlist. No
-separate chain description is handed off.
+chain is stitched by location after global placement, one clock net's flops
+at a time. Its order within a level changes with every layout and is read
+from the hand-off netlist. No separate chain description is handed off.
 
 ============================ ========== ==========================================
 Segment                      Flip-flops Run
 ============================ ========== ==========================================
-each bank, ``u_bank0`` to 7  2,066      r29
-the top's own registers      2,430      r29
-whole chain                  18,958     r29 (scan shift)
+each bank, ``u_bank0`` to 7  2,066      r31
+the top's own registers      2,430      r31
+whole chain                  18,958     r31 (scan shift)
 ============================ ========== ==========================================
 
 The kit's scan flip-flop has only an inverted output, and a value is inverted
 once at every stage that it passes. A pattern tool must take each bit's
 polarity from its position in the chain. The shift clock is ``scan_clk`` at
 10 ns, and one full load takes 18,958 cycles (190 us). The scan shift check
-passed on the routed netlists of run r29 (18,958 flops, no mismatch).
+passed on the routed netlists of run r31 (18,958 flops, no mismatch).
 
 Clock gates take ``scan_en`` as their test enable and stay open while the
 chain shifts, except the gate in front of each SRAM, which ``scan_en`` holds
@@ -322,7 +337,13 @@ on M8 and M9. The M9 straps run north to south over the full height, 1.75 um
 wide, as a ``VDD`` and ``VSS`` pair 1.2 um apart with a pair every 5.94 um. The
 M8 straps run east to west, 1.75 um wide, every 5.4 um and alternating between
 the rails. The straps are wide because M8 and M9 are thin in this kit
-(0.4 ohm a square). The banks' own pins (``VDD``, ``VDD_1`` to ``VDD_15`` and
+(0.4 ohm a square). In the channels and columns the rails rise to M5 straps,
+0.12 um wide, that run north to south in pairs at a 5.28 um pitch. That
+pitch is the banks' pitch of 95.04 um over 18, so every column has the same
+strap phase and a pair stands just inside both ends of each column's rows.
+At release 1.2's 5.4 um the centre column's rows ran 4.6 um past the last
+``VDD`` strap, and the leaf clock buffers there held the top's worst node
+(10.8 mV, run r29). The banks' own pins (``VDD``, ``VDD_1`` to ``VDD_15`` and
 likewise for ``VSS``) join these inside and are no pins of the top.
 
 The sign-off IR analysis feeds each copy at bumps. Each rail has a bump every
@@ -343,36 +364,37 @@ Static drop is shared between the levels, since their drops add:
 ========================= ======== ======================= ===========
 Level                     Share    Static drop             Run
 ========================= ======== ======================= ===========
-``rf_bank``               0.6%     0.22% VDD, 0.21% VSS    r29
-``tarifa_rf``             2.4%     1.55% VDD, 1.37% VSS    r29
-both                      3.0%     1.77% at most           r29
+``rf_bank``               0.6%     0.20% VDD, 0.17% VSS    r31
+``tarifa_rf``             2.4%     0.55% VDD, 0.68% VSS    r31
+both                      3.0%     0.85% at most           r31
 ========================= ======== ======================= ===========
 
 The bank is analysed on its own, with its 255 ``VDD`` and 255 ``VSS`` pin
-shapes on M6 held at the ideal supply. Its worst points in run r29 are at
-``clkbuf_leaf_18_clk`` (1.52 mV on ``VDD``, 1.44 mV on ``VSS``). The worst
-points of the top are its own cells, a clock buffer
-(``clkbuf_leaf_9__02439_``, 10.8 mV on ``VDD``) and a crossbar merge's buffer
-(``u_crossbar.u_merge2/rebuffer18364``, 9.61 mV on ``VSS``). The top's analysis starts at the bumps. The chip's
-grid above them and the package lie outside the 3%.
+shapes on M6 held at the ideal supply. Its worst points in run r31 are at
+a clock buffer, ``clkbuf_0_clk`` (1.41 mV on ``VDD``, 1.16 mV on
+``VSS``). The worst points of the top are its own cells, a clock buffer
+(``clkbuf_leaf_81__02439_``, 3.88 mV on ``VDD``) and a crossbar merge's
+buffer (``u_crossbar.u_merge2/rebuffer18084``, 4.79 mV on ``VSS``). The
+top's analysis starts at the bumps. The chip's grid above them and the
+package lie outside the 3%.
 
 ========================================== ================ ======================
 Figure                                     Value            Source
 ========================================== ================ ======================
-each SRAM, Liberty power, bank's run       1.24 to 1.26 mW  run r29
-each SRAM, counted with the adder          2.51 to 2.53 mW  run r29
+each SRAM, Liberty power, bank's run       1.24 to 1.26 mW  run r31
+each SRAM, counted with the adder          2.51 to 2.53 mW  run r31
 each SRAM, specified                       2.5 mW at least  specification, Power
-one bank, TT, bank's run, with adder       22.62 mW         run r29
-one copy of the top, TT, sign-off          192.69 mW        run r29
+one bank, TT, bank's run, with adder       22.57 mW         run r31
+one copy of the top, TT, sign-off          191.37 mW        run r31
 ========================================== ================ ======================
 
 Since release 1.2 each SRAM is clocked only in the cycles of its accesses.
-Its Liberty power in the bank's run is 1.238 to 1.256 mW (1.104 to 1.112 mW
+Its Liberty power in the bank's run is 1.238 to 1.257 mW (1.104 to 1.112 mW
 internal, 0.006 to 0.018 mW switching, 0.129 mW leakage), below the specified
 2.5 mW, so sign-off adds 1.27 mW to each (specification, section Power) and
-an SRAM counts 2.508 to 2.526 mW. The IR floor is therefore 2.5 mW an SRAM,
+an SRAM counts 2.508 to 2.527 mW. The IR floor is therefore 2.5 mW an SRAM,
 and a busier SRAM counts its own power above it. The top counts each bank
-with the 22.62 mW of the bank's own run, and the drop was analysed with these
+with the 22.57 mW of the bank's own run, and the drop was analysed with these
 figures. Each level's power comes from its own testbench's
 workload run (``streams`` for the bank, ``workload`` for the top) at
 0.943 ns, without cell delays, so glitch power is left out.
@@ -395,22 +417,25 @@ on those nets is left out. Every figure rests on the SRAM's typical view and
 is an estimate.
 
 ======================================= ============ ============
-Figure (mW)                             release 1.1  release 1.2
+Figure (mW)                             release 1.1  release 1.3
 ======================================= ============ ============
 SRAM clock energy (SRAM internal)       182.96       35.35
 SRAM leakage                            8.25         8.25
 SRAM switching (read data)              0.81         0.38
-bank logic and clock tree               18.26        11.33
-top logic and clock tree                11.88        11.86
-total                                   222.15       67.17
+bank logic and clock tree               18.26        11.06
+top logic and clock tree                11.88        10.94
+total                                   222.15       65.97
 SRAM clock edges in the window          225,664      43,208
 ======================================= ============ ============
 
 Release 1.1 is its ECO top with the banks of release 1.0, built from its
-commit in a build folder of its own. Release 1.2 draws 30.2% of it, under
-the target of 45%. The SRAM clock energy now follows the accesses, so a
-workload with more accesses a cycle draws more: a bank that reads or writes
-a row in every cycle clocks its SRAMs as release 1.1 did.
+commit in a build folder of its own. Release 1.3 (run r31) draws 29.7% of
+it, under the target of 45%. Release 1.2 drew 67.17 mW on the same workload
+(run r29). Release 1.3's layout saves 0.93 mW in the top's logic and clock
+tree and 0.27 mW in the banks'. Since release 1.2 the SRAM clock energy
+follows the accesses, so a workload with more accesses a cycle draws more: a
+bank that reads or writes a row in every cycle clocks its SRAMs as release
+1.1 did.
 
 Hand-off views
 --------------
@@ -461,7 +486,7 @@ missing or empty view or a failed read-back:
   empty cell but the SRAM.
 
 The read-back was seen to fail on a truncated Liberty and an empty SPEF. In
-run r29 the views of both levels passed it in every corner and mode.
+run r31 the views of both levels passed it in every corner and mode.
 
 Estimates
 ---------
@@ -469,13 +494,17 @@ Estimates
 =============================================== =============== ======
 Figure                                          Value           Run
 =============================================== =============== ======
-bank setup at SS, sign-off                      +123.8 ps       r29
-bank hold at FF, sign-off                       +4.3 ps         r29
-top setup at SS, sign-off                       +51.1 ps        r29
-top hold at FF, sign-off                        +11.4 ps        r29
-flat setup at SS                                +51.7 ps        r29
-flat hold at FF, in the banks and at the ports  +8.2, +16.6 ps  r29
+bank setup at SS, sign-off                      +126.2 ps       r31
+bank hold at FF, sign-off                       +1.2 ps         r31
+top setup at SS, sign-off                       +55.3 ps        r31
+top hold at FF, sign-off                        +5.1 ps         r31
+flat setup at SS                                +65.5 ps        r31
+flat hold at FF, in the banks and at the ports  +4.5, +10.2 ps  r31
+flat hold at FF, inside the top                 +4.8 ps         r31
 =============================================== =============== ======
+
+The bank's worst hold path runs from a write-data register into its SRAM
+(slot 5).
 
 Every one of these is an estimate:
 
@@ -484,8 +513,9 @@ Every one of these is an estimate:
   5%, at the SS and FF corners alike.
 - The top's sign-off figures rest on the banks' timing views, written from
   the routed banks of the same run. Flat timing times the banks from their
-  netlists and SPEF instead and agrees to 0.6 ps in setup (run r29), but it
-  reads the same SRAM view.
+  netlists and SPEF instead, but it reads the same SRAM view. In run r31
+  both find the same worst setup path inside the top's crossbar, and flat
+  timing reads it 10.2 ps better, mostly on the data path (15.3 ps shorter).
 - The three SPEF corners carry the same parasitics.
 - The power and IR figures rest on the SRAM's one Liberty view and on the
   workload's activity.
@@ -493,18 +523,19 @@ Every one of these is an estimate:
 Not signed off
 --------------
 
-The bank is signed off. In run r29 ``rf_bank`` passed every check of its
+The bank is signed off. In run r31 ``rf_bank`` passed every check of its
 sign-off run (SIGNOFF PASS), with 28 of 30 mutants caught over all modules
 and 15 of 20 in control logic against bars of 26 and 14. Its mutants are
 judged on its own testbench of twelve runs, which drives the bank's pins as
 the top's schedule does, and on the shift testbench of release 1.2.
 
-The top is not. In run r29 ``tarifa_rf`` is SIGNOFF OPEN on its mutant bar
+The top is not. In run r31 ``tarifa_rf`` is SIGNOFF OPEN on its mutant bar
 alone, with 24 of 30 caught over all modules (26 needed) and 17 of 20 in
 control logic. Its levels check passes, since it reads the bank's PASS. The
 six survivors over all modules are the same changes as in releases 1.0 and
 1.1 and are unreachable at the top's ports, and the sign-off command's own
-analysis was seen not to decide them (numbers of release 1.2's draw):
+analysis was seen not to decide them (numbers of the draw of releases 1.2
+and 1.3):
 
 - Five (10, 14, 18, 19 and 22) sit in a bank's fourth read context or
   row-buffer entry, which the issue spacing never allocates, so they change
@@ -526,18 +557,23 @@ The project's own correlation of the technology set-up meets its capacitance
 target and misses its path target (Tarifa-RF timing correlation note, section
 Results):
 
-- Capacitance against extraction (limit 10%) is within 7.3% on every layer
-  at both levels in run r29, after the top's M2, M4 and M6 values were
-  fitted again to release 1.2's layouts (run r28).
-- Arrival on the 500 worst setup paths (limit 5% on every path) is +6.2%
-  worst in the bank and +10.0% worst at the top in run r29. The launch clock
-  still reads 9 to 14 ps late on global routes, and the worst paths cross
-  high-fanout nets whose estimated trees differ from the routed ones.
+- Capacitance against extraction (limit 10%) is within 6.7% on every layer
+  at both levels in run r31. The top's M4 and M6 values are fitted to
+  release 1.2's layouts (runs r28 and r29), and its M2 value was raised
+  towards the fit of release 1.3's first layout (run r30).
+- Arrival on the 500 worst setup paths (limit 5% on every path) is +7.6%
+  worst in the bank and +12.4% worst at the top in run r31. On global
+  routes the launch clock reads 6.7 ps (bank) and 19.8 ps (top) late on
+  average. The worst paths end at the bank's port register
+  (``u_port.port_q``) and at the banks' ``wb_data`` pins from the top's
+  write-back broadcast (``u_writeback.bank_wb_data``).
 
 The path target judges the estimates before routing and does not change the
-signed-off figures.
+signed-off figures. The same step also failed in run r31 because the top's
+signed-off setup of +55.3 ps lies 20.4 ps below the global route's
+prediction of +75.7 ps, where the check allows 20 ps.
 
 No record analyses the dynamic drop, checks electromigration against a
 current limit, gives the IR drop with another bump phase, or places four
 copies together in a chip. The floorplan, SLVT, reset X, scan shift and IR
-spread checks passed in run r29.
+spread checks passed in run r31.
