@@ -105,6 +105,7 @@ ci:
 	$(MAKE) -j4 schedule-proof
 	$(MAKE) place
 	$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf
+	$(MAKE) spare-check-cases check-spares
 	$(PYTHON) flow/check_vt_share.py $(BUILD)/rf_bank/4_place.def $(BUILD)/tarifa_rf/4_place.def
 	$(MAKE) equivalence-rf_bank EQUIVALENCE_NETLIST=$(BUILD)/rf_bank/4_place.v
 	$(MAKE) reset-x scan-shift-rf_bank scan-shift-tarifa_rf
@@ -126,6 +127,7 @@ SIGNOFF_STEPS = \
   "$(SIGNOFF) run signoff/tarifa_rf.toml $(SIGNOFF_FLAGS)" \
   "$(MAKE) ir-spread" \
   "$(MAKE) check-floorplan-rf_bank check-floorplan-tarifa_rf" \
+  "$(MAKE) check-spares SPARE_STAGE=6_final" \
   "$(PYTHON) flow/check_vt_share.py $(BUILD)/rf_bank/6_final.def $(BUILD)/tarifa_rf/6_final.def" \
   "$(MAKE) reset-x reset-x-netlist" \
   "$(MAKE) -j4 schedule-proof" \

@@ -211,9 +211,10 @@ if bare_rows > 5:
     fail("%d more rows have no tap" % (bare_rows - 5))
 
 # SCAN CHAIN
+# Spare flops stay off the chain and are passed over by name.
 flops = [inst for inst in block.getInsts()
          if inst.getMaster().isSequential() and inst.getMaster().getType() == "CORE"
-         and not inst.getMaster().getName().startswith("ICG")]
+         and not inst.getMaster().getName().startswith("ICG") and not inst.getName().startswith("spare_")]
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDFH")]
 if plain:
     fail("%d flops are not scan flops, e.g. %s" % (len(plain), plain[0]))

@@ -1,5 +1,5 @@
 # LAYOUT STAGES
-# Floorplan, power grid and placement of both levels. The root Makefile
+# Floorplan, power grid, spare cells and placement of both levels. The root Makefile
 # includes this after the technology set-up and the tool variables.
 # $(PNR_RUN) runs one stage script and exits non-zero on its first error.
 
@@ -40,8 +40,11 @@ $(BUILD)/$(1)/2_floorplan.stamp: FORCE $(BUILD)/$(1)/1_synth.stamp
 $(BUILD)/$(1)/3_pdn.stamp: FORCE $(BUILD)/$(1)/2_floorplan.stamp
 	$$(call content_stamp,$(BUILD)/$(1)/2_floorplan.stamp $(FLOW_SCRIPTS)/3_pdn.tcl,pdn)
 
-$(BUILD)/$(1)/4_place.stamp: FORCE $(BUILD)/$(1)/3_pdn.stamp
-	$$(call content_stamp,$(BUILD)/$(1)/3_pdn.stamp $(FLOW_SCRIPTS)/4_place.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,place)
+$(BUILD)/$(1)/3_spares.stamp: FORCE $(BUILD)/$(1)/3_pdn.stamp
+	$$(call content_stamp,$(BUILD)/$(1)/3_pdn.stamp $(FLOW_SCRIPTS)/3_spares.tcl,spares)
+
+$(BUILD)/$(1)/4_place.stamp: FORCE $(BUILD)/$(1)/3_spares.stamp
+	$$(call content_stamp,$(BUILD)/$(1)/3_spares.stamp $(FLOW_SCRIPTS)/4_place.tcl constraints/$(1).func.sdc constraints/$(1).common.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl,place)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp $(BUILD)/$(1)/1_synth.v
 	@echo "floorplan of $(1)"
@@ -51,9 +54,13 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.stamp $(BUILD)/$(1)/2_floorplan.odb
 	@echo "power grid of $(1)"
 	$$(call flow_stage,$(1),3_pdn,3_pdn)
 
+$(BUILD)/$(1)/3_spares.odb: $(BUILD)/$(1)/3_spares.stamp $(BUILD)/$(1)/3_pdn.odb
+	@echo "spare cells of $(1)"
+	$$(call flow_stage,$(1),3_spares,3_spares)
+
 # A constraint that matches nothing is only a warning to the timer, so the
 # log is searched for it.
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp $(BUILD)/$(1)/3_pdn.odb
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.stamp $(BUILD)/$(1)/3_spares.odb
 	@echo "placement of $(1)"
 	$$(call flow_stage,$(1),4_place,4_place)
 	@! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(BUILD)/$(1)/4_place.log
@@ -101,8 +108,8 @@ $(eval $(call placed_bank_view,ff,$$(TECH_LIB_FF)))
 .PHONY: placed-bank-views
 placed-bank-views: $(BANK_LIB_SS) $(BUILD)/rf_bank/rf_bank_tt.lib $(BUILD)/rf_bank/rf_bank_ff.lib
 
-.PRECIOUS: $(BUILD)/%/2_floorplan.stamp $(BUILD)/%/3_pdn.stamp $(BUILD)/%/4_place.stamp
-.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb $(BUILD)/%/place.png
+.PRECIOUS: $(BUILD)/%/2_floorplan.stamp $(BUILD)/%/3_pdn.stamp $(BUILD)/%/3_spares.stamp $(BUILD)/%/4_place.stamp
+.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/3_spares.odb $(BUILD)/%/4_place.odb $(BUILD)/%/place.png
 
 # TARGETS
 .PHONY: floorplan-rf_bank floorplan-tarifa_rf place-rf_bank place-tarifa_rf place
@@ -119,6 +126,47 @@ check-floorplan-%: $(BUILD)/%/4_place.odb FORCE
 	  $(FLOW_VIEWER) -python -exit flow/check_floorplan.py > $(BUILD)/$*/check_floorplan.log 2>&1 \
 	  || { grep -E "FAIL|Error|error" $(BUILD)/$*/check_floorplan.log; exit 1; }
 	grep -E "^(FAIL|FLOORPLAN|utilization|die|scan chain|rows)" $(BUILD)/$*/check_floorplan.log
+
+# SPARE CHECK
+# Every spare group complete, fixed, tied low, clocked ahead of any clock
+# gate and off the chain, and every functional register within the level's
+# reach of a group. The placed level by default, SPARE_STAGE=6_final after
+# routing.
+SPARE_STAGE ?= 4_place
+SPARE_REACH.rf_bank = 30
+SPARE_REACH.tarifa_rf = 60
+SPARE_GROUP_CELLS = 14
+SPARE_GROUP_FLOPS = 2
+spare_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_TECH_TCL=$(TECH_TCL) \
+  CHECK_REACH_UM=$(4) CHECK_GROUP_CELLS=$(SPARE_GROUP_CELLS) CHECK_GROUP_FLOPS=$(SPARE_GROUP_FLOPS) \
+  $(FLOW_VIEWER) -python -exit flow/spare_check.py
+
+.PHONY: check-spares check-spares-rf_bank check-spares-tarifa_rf spare-check-cases
+check-spares: check-spares-rf_bank check-spares-tarifa_rf
+
+check-spares-rf_bank check-spares-tarifa_rf: check-spares-%: $(BUILD)/%/$(SPARE_STAGE).odb FORCE
+	$(call spare_check,$*,$(BUILD)/$*/$(SPARE_STAGE).def,$(flow_lefs.$*),$(SPARE_REACH.$*)) \
+	  > $(BUILD)/$*/check_spares.$(SPARE_STAGE).log 2>&1 || { grep -E "FAIL|Error" $(BUILD)/$*/check_spares.$(SPARE_STAGE).log; exit 1; }
+	grep -E "^(spares|reach|SPARE)" $(BUILD)/$*/check_spares.$(SPARE_STAGE).log
+
+# good.def must pass, and each other layout in tests/cases/spares must fail
+# with its own message.
+spare_cases = far_register:registers.lie.more untied_input:is.not.on.a.spare.tie placed_spare:is.not.fixed \
+  gated_clock:comes.from.gate missing_flop:has.13.cells
+
+spare-check-cases:
+	@mkdir -p $(BUILD)/spare_cases
+	@$(call spare_check,case,tests/cases/spares/good.def,$(TECH_LEFS),30) > $(BUILD)/spare_cases/good.log 2>&1 \
+	  || { cat $(BUILD)/spare_cases/good.log; echo "$@: good.def was refused"; exit 1; }
+	@grep -x "SPARE CHECK PASS case" $(BUILD)/spare_cases/good.log
+	@for item in $(spare_cases); do \
+	  name=$${item%%:*}; says=$$(echo $${item#*:} | tr . ' '); \
+	  if $(call spare_check,case,tests/cases/spares/$$name.def,$(TECH_LEFS),30) > $(BUILD)/spare_cases/$$name.log 2>&1; then \
+	    echo "$@: $$name.def was accepted"; exit 1; fi; \
+	  grep -q "SPARE CHECK FAIL case" $(BUILD)/spare_cases/$$name.log && grep -q "$$says" $(BUILD)/spare_cases/$$name.log \
+	    || { cat $(BUILD)/spare_cases/$$name.log; echo "$@: $$name.def failed without '$$says'"; exit 1; }; \
+	  echo "$$name.def refused: $$(grep -m1 '^FAIL' $(BUILD)/spare_cases/$$name.log)"; \
+	done
 
 # DOCUMENT PICTURES
 # Small pictures of the placed levels for the README, committed with this rule

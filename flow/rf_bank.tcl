@@ -88,6 +88,40 @@ set clock_wire_rc {0.0243 0.1983}
 # 0.2240 fF/um over the Steiner length against 0.1994 extracted (run r14).
 set clock_capacitance_scale 0.89
 
+# SPARES
+# A group holds two inverters of the smallest size and two of the size that
+# the repairs use most (x3 at both levels in release 1.3), two each of NAND2
+# and NOR2, one AOI22, OAI22 and XOR2, and two scan flops of the registers'
+# own kind, all on one tie-low cell. The gates are RVT like most of the
+# logic, the flops LVT like every register. Groups stand in both pair
+# channels and in the logic region beside the write-back input, the row
+# assembly and the port registers. Every register then lies within 30 um of
+# a group, and no six groups reach that on release 1.3's placement (30.4 um).
+set spare_cells {
+  inverter_small INVx1_ASAP7_75t_R 2
+  inverter INVx3_ASAP7_75t_R 2
+  nand NAND2x1_ASAP7_75t_R 2
+  nor NOR2x1_ASAP7_75t_R 2
+  aoi AOI22x1_ASAP7_75t_R 1
+  oai OAI22x1_ASAP7_75t_R 1
+  xor XOR2x1_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_L 2
+}
+set spare_groups {
+  {channel0_south {between u_memory.g_slot\[0\].u_sram.u_ram u_memory.g_slot\[1\].u_sram.u_ram}}
+  {channel0_north {between u_memory.g_slot\[4\].u_sram.u_ram u_memory.g_slot\[5\].u_sram.u_ram}}
+  {channel1_south {between u_memory.g_slot\[2\].u_sram.u_ram u_memory.g_slot\[3\].u_sram.u_ram}}
+  {channel1_north {between u_memory.g_slot\[6\].u_sram.u_ram u_memory.g_slot\[7\].u_sram.u_ram}}
+  {logic_writeback {east_of u_memory.g_slot\[3\].u_sram.u_ram 0.3}}
+  {logic_rows {east_edge u_memory.g_slot\[7\].u_sram.u_ram 0.0}}
+  {logic_port {east_of u_memory.g_slot\[7\].u_sram.u_ram 0.7}}
+}
+set spare_group_reach 6.0             ;# um from the anchor, at most
+set spare_macro_clearance 1.0         ;# um beyond the halo
+set spare_strap_layer M5              ;# its via stacks block M2 to M4
+set spare_strap_clearance 0.1
+set spare_cell_padding 1              ;# sites
+
 # PLACEMENT
 set place_density 0.60
 set setup_margin 10.0                 ;# ps, placement read 9 ps over sign-off (run r13)

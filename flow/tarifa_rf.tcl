@@ -116,6 +116,40 @@ set clock_wire_rc {0.0207 0.2419}
 # 0.2909 fF/um over the Steiner length against 0.2466 extracted (run r14).
 set clock_capacitance_scale 0.85
 
+# SPARES
+# The bank's group of cells (see the bank's settings). Groups stand beside
+# each merge in the outer half of the channel or column east of its bank, at
+# the issue and write-back inputs in the west column, at the three crossings
+# of the middle channel with the bank columns, and beside the operand
+# registers in the east column. Every register then lies within 60 um of a
+# group, and leaving out any one of the 14 breaks that on release 1.3's
+# placement.
+set spare_cells {
+  inverter_small INVx1_ASAP7_75t_R 2
+  inverter INVx3_ASAP7_75t_R 2
+  nand NAND2x1_ASAP7_75t_R 2
+  nor NOR2x1_ASAP7_75t_R 2
+  aoi AOI22x1_ASAP7_75t_R 1
+  oai OAI22x1_ASAP7_75t_R 1
+  xor XOR2x1_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_L 2
+}
+set spare_groups {}
+foreach index {0 1 2 3} {
+  lappend spare_groups [list merge$index [list east_of u_bank$index 0.25]]
+}
+foreach index {4 5 6 7} {
+  lappend spare_groups [list merge$index [list east_of u_bank$index 0.75]]
+}
+lappend spare_groups {west_issue {ports iss_* 5.8}} {west_writeback {ports wb_* 5.8}}
+lappend spare_groups {middle0 {between u_bank0 u_bank6}} {middle1 {between u_bank1 u_bank5}} \
+  {middle2 {between u_bank2 u_bank4}} {east_operands {ports op_b_data* 8.0}}
+set spare_group_reach 4.0             ;# um from the anchor, at most
+set spare_macro_clearance 1.0         ;# um beyond the halo
+set spare_strap_layer M5              ;# its via stacks block M2 to M4
+set spare_strap_clearance 0.1
+set spare_cell_padding 1              ;# sites
+
 # PLACEMENT
 set place_density 0.60
 # Placement reads over sign-off because the hold buffers that the tree stage

@@ -25,22 +25,23 @@ def read_modules(paths):
             for statement in body[match.end():].split(";"):
                 found = STATEMENT.match(statement)
                 if found and found.group(1) not in KEYWORDS:
-                    instances.append(found.group(1))
+                    instances.append((found.group(1), found.group(2)))
             modules[match.group(1)] = instances
     return modules
 
 
 # FLOPS BELOW A MODULE
 # Plain flops are counted too, because every register must be on the chain.
+# Spare flops are not on it and are passed over by name.
 FLOP = re.compile(r"(SDF[HL]|DFF[HL]Q)\w*_ASAP7_75t_(L|R|SL)$")
 
 
 def flops(modules, name):
     total = 0
-    for master in modules[name]:
+    for master, instance in modules[name]:
         if master in modules:
             total += flops(modules, master)
-        elif FLOP.match(master):
+        elif FLOP.match(master) and not instance.lstrip("\\").startswith("spare_"):
             total += 1
     return total
 
@@ -67,7 +68,7 @@ endmodule
 def write_models(args):
     library = set(MODULE.findall(open(args.library).read()))
     modules = read_modules(args.netlists)
-    used = sorted({master for instances in modules.values() for master in instances} - set(modules))
+    used = sorted({master for instances in modules.values() for master, _ in instances} - set(modules))
     text = []
     missing = []
     for name in used:

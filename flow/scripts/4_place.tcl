@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
-read_stage [file join $results 3_pdn.odb]
+read_stage [file join $results 3_spares.odb]
 read_constraints
 set_dont_use $tech_dont_use
 

@@ -10,6 +10,12 @@ proc port_net {name} {
   return $net
 }
 
+# Spare cells hold no state of the design and stay off the chain, so every
+# scan step passes over them by name.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_scan_flop {inst} {
   set master [$inst getMaster]
   return [expr {[$master findMTerm SI] != "NULL" && [$master findMTerm SE] != "NULL"}]
@@ -28,6 +34,9 @@ proc scan_swap {} {
   set kept 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[is_spare $inst]} {
+      continue
+    }
     if {[is_scan_flop $inst]} {
       incr kept
       continue
@@ -300,7 +309,7 @@ proc scan_stitch {} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![is_spare $inst]} {
       lappend flops $inst
     }
   }
@@ -357,7 +366,7 @@ proc scan_trace {} {
   set out_net [[$block findBTerm $::scan_out_port] getNet]
   set total 0
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![is_spare $inst]} {
       incr total
     }
   }
