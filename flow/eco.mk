@@ -55,7 +55,7 @@ $(ECO_BUILD)/eco_cone.tcl: $(ECO_BUILD)/eco_cone.stamp $(ECO_BUILD)/1_synth.v
 
 $(ECO_BUILD)/7_eco.stamp: FORCE $(ECO_BUILD)/eco_cone.stamp $(ECO_START)/6_final.stamp
 	$(call content_stamp,$(ECO_BUILD)/eco_cone.stamp $(ECO_START)/6_final.stamp $(FLOW_SCRIPTS)/eco.tcl \
-	  $(FLOW_SCRIPTS)/post_place.tcl $(call route_inputs,$(ECO_LEVEL)),eco from $(ECO_START)/6_final)
+	  $(FLOW_SCRIPTS)/post_place.tcl $(call route_inputs,$(ECO_LEVEL)),eco from $(ECO_START)/6_final hold=$(HOLD_REPAIR_OPTIONS))
 
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.stamp $(ECO_BUILD)/eco_cone.tcl $(ECO_START)/6_final.odb
 	@echo "ECO $(ECO) on $(ECO_START)/6_final"

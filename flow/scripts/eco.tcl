@@ -355,7 +355,9 @@ report_stage_timing "ECO route" [file join $results 7_eco.rpt]
 # Only when the routed change misses setup at ss, hold at ss or ff, or a
 # slew or capacitance limit. Every start cell and every net that the change
 # did not touch is held, so the repair works on the new and touched nets
-# alone, and those are routed again.
+# alone, and those are routed again. Cells and nets held already, such as
+# the spares, stay held. The hold repair pads only the ends that miss and
+# keeps the level's setup margin where it pads, as the layout stages do.
 set limits [scan_enable_lifted {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }]
@@ -363,13 +365,13 @@ if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ss] < 0
     || [worst_slack -min -corner ff] < 0 || $limits > 0} {
   set held [dict create]
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0} {
+    if {[lsearch -exact $new_cells $inst] < 0 && ![$inst isDoNotTouch]} {
       dict set held [$inst getName] 1
     }
   }
   set held_nets {}
   foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    if {![dict exists $touched [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
       lappend held_nets [$net getName]
     }
   }
@@ -383,7 +385,7 @@ if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ss] < 0
   scan_enable_lifted {repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin}
   repair_timing -setup -setup_margin $route_setup_margin
   unset_dont_use $tech_hold_cells
-  repair_timing -hold -hold_margin $route_hold_margin
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin {*}[hold_repair_options]
   set_dont_use $tech_dont_use
   foreach name $held_nets {
     [$block findNet $name] setDoNotTouch 0
