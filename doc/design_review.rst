@@ -471,3 +471,75 @@ Rows 34 to 37 are its faults. Rows 38 and 39 were found while it was built.
      - The hold repair keeps 55 ps of setup where it pads at the top, and
        the counter's registers are clocked one tree buffer early.
      - top sign-off setup at SS (runs r30 and r31).
+
+Release 1.4
+-----------
+
+The plan of release 1.4, which puts spare cells into both levels for a later
+metal-only change and restores the top's stage margin, had the same kind of
+review. Rows 40 to 44 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - A spare flip-flop with its clock and data on a tie-low cell is an
+       unclocked register pin (``spare_..._flop0/CLK``) to the timer's
+       set-up check, and neither a disabled arc nor a case analysis clears
+       it. The placement stage stops on an unclean set-up check, and the
+       sign-off command's ``constrained`` check has no allowance for it.
+     - serious
+     - Spare flip-flops hang on the level's free clock from the start, with
+       data, scan input and scan enable tied low. The first layout with
+       spares went through the early check and the logic group.
+     - the placement stage's set-up check, the early check in CI, and the
+       bank's sign-off run (``constrained``, ``structure``, ``equiv``,
+       ``rtl``) in runs r32 and r33. ``make check-spares`` refuses a spare
+       flop clocked behind a clock gate.
+   * - 41
+     - Plain spare flip-flops are swapped and stitched by the scan stages,
+       or stop them, and a register made later from one has no scan input,
+       so the block loses full scan.
+     - serious
+     - Spares are the kit's scan flip-flop with every input tied. The scan
+       swap, stitching and tracing, the floorplan and scan check and the
+       shift testbench's chain count pass over ``spare_`` by name.
+     - ``make scan-shift`` on the placed and routed netlists, the floorplan
+       and scan check (runs r32 and r33), and the specification's scan
+       section.
+   * - 42
+     - Groups in a column west of the SRAM block leave the west pair
+       channel's input registers and row-buffer slices at least 41 um from
+       any group, against the bank's 30 um rule.
+     - serious
+     - Two groups in each pair channel and three in the logic region, seven
+       a bank. Leaving out any one of them breaks the rule.
+     - ``make check-spares`` on the placed and routed levels (runs r32 and
+       r33), which also refuses a layout with a register out of reach.
+   * - 43
+     - Removing one layout's 10.2 ps difference between the project's timer
+       and sign-off from the flow's timing would move the bank and bound
+       nothing, since the top's sign-off less its global-route setup has
+       swung from +6.9 to -20.4 ps over four rebuilds.
+     - serious
+     - The path is traced in both timers first, and a term is changed only
+       where it recurs across layouts and levels. The target is judged on
+       release 1.4's own clean run.
+     - the stage-margin trace in run r32, ``make correlation`` on the clean
+       run (run r33), and the stage-margin history in the correlation note.
+   * - 44
+     - An ECO register hung on the nearest leaf net in a bank's channels
+       takes a register gate's clock and loads only when that entry's gate
+       opens.
+     - serious
+     - Spare flip-flops stay on the free clock, and an ECO register that
+       needs an enable takes a spare gate as hold feedback.
+     - ``make check-spares`` (clock of every spare flop traced ahead of any
+       clock gate), and the metal-only change's testbench in the following
+       release.

@@ -191,6 +191,12 @@ by location. Each bank has one chain from its ``scan_in`` to its
 then through the top's own registers. The scan flip-flop has only an inverted
 output, so the chain inverts at every stage.
 
+Spare flip-flops (release 1.4) are not on a chain, because they hold no
+state of the design. The scan swap, the stitching and tracing, the
+floorplan and scan check and the shift testbench's chain length pass over
+every instance named ``spare_`` by name. A metal-only change that uses a
+spare flip-flop threads it into the chain on metal.
+
 Sizes
 -----
 
@@ -604,4 +610,94 @@ buffers there. The top's M5 straps now take the banks' pitch over 18
 (5.28 um), which puts a pair near both ends of every column's rows. The
 top's M2 capacitance for estimates is 0.1545 fF/um, since release 1.3's
 first layout fitted it 10.9% above release 1.2's value.
+
+Release 1.4
+-----------
+
+Release 1.4 puts spare gates and flip-flops into both levels, placed,
+powered and clocked, so that the next change to the block can be made on
+metal alone. It is a layout release. The RTL, ports, pin sides, registers,
+latency, schedule and function are those of release 1.3, the testbenches
+are unchanged, and the outlines stay at 7,474 and 84,211 um2. Port budgets,
+their reference, uncertainties, derates and minimum delays are unchanged.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is 14 cells placed together, with every input on the group's own
+tie-low cell and every output open:
+
+=================== ===== ====================================================
+Cell                Count Reason
+=================== ===== ====================================================
+INVx1 (RVT)         2     the drive of most of the logic's inverters
+INVx3 (RVT)         2     the drive that the repairs use most at both levels
+                          (x3, 61 of 264 repair buffers and inverters in a
+                          bank and 1,463 of 4,959 at the top in release 1.3)
+NAND2x1 (RVT)       2     either gate builds any function
+NOR2x1 (RVT)        2
+AOI22x1 (RVT)       1     a 2:1 select with an inverter, and the hold
+                          feedback of a register that loads on an enable
+OAI22x1 (RVT)       1     the same with the other polarity
+XOR2x1 (RVT)        1     a compare or parity bit (XOR2xp5 is barred from
+                          use in the flow)
+SDFHx1 (LVT)        2     the scan flip-flop of every functional register,
+                          so that a register made from it keeps full scan
+TIELOx1 (LVT)       1     the flow's tie-low cell
+=================== ===== ====================================================
+
+Gates are RVT like most of the logic, since a metal-only change cannot
+swap a threshold. The flip-flops' clock pins hang on the level's free
+(ungated) clock, so that they are ordinary sinks of the tree and no
+register is left unclocked. Their data, scan input and scan enable are tied
+low. A register that must load only on an enable keeps the free clock and
+takes a spare AOI22 or OAI22 as its hold feedback. It is never moved to a
+nearby leaf net, because in a bank's channels that net belongs to a
+register gate with another enable.
+
+Every spare instance, its tie cell included, is named ``spare_`` followed by
+its group and its cell (``spare_channel0_south_flop1``), so that the
+sign-off configuration and the scan steps can name them by one pattern.
+
+Placement
+~~~~~~~~~
+
+A stage of its own after the power grid and before global placement puts
+each group at an anchor taken from the floorplan, cell by cell at the free
+site nearest the anchor, one free site between cells, clear of every macro
+halo by 1 um and 0.1 um clear of every M5 strap, under which the grid's via
+stacks block M2 to M4. The groups are fixed, their gates and tie nets are
+held from repair, and the tree builder takes the flip-flops as sinks.
+
+========= ======================================================= ======
+Level     Anchors                                                 Groups
+========= ======================================================= ======
+bank      both pair channels, a quarter of the SRAM block's        7
+          height from each end (4); the logic region beside the
+          write-back input, beside the row assembly against the
+          SRAM block, and beside the port registers (3)
+top       east of each bank, in the outer half of its channel or   14
+          column, beside its merge (8); the west column at the
+          issue and write-back inputs (2); the middle channel's
+          crossings with the three inner columns (3); the east
+          column beside the operand registers (1)
+========= ======================================================= ======
+
+Every functional register must lie within 30 um (bank) or 60 um (top) of a
+group's centre, measured centre to centre in Manhattan distance by
+``make check-spares``, which also checks each group's cells, ties, open
+outputs and clocks. On release 1.3's placement and on the first layouts of
+this release, leaving out any one group breaks the rule at its level, and
+six groups in the bank reach 30.4 um.
+
+================= ========= ======== =============== =================
+Level             Groups    Cells    Area share      Largest reach
+================= ========= ======== =============== =================
+``rf_bank``       7         98       1.0%            26.7 um of 30
+``tarifa_rf``     14        196      1.1%            42.9 um of 60
+whole design      70        980
+================= ========= ======== =============== =================
+
+The area share is of the level's standard cells in the routed layout (run
+r32). Spares are not part of the planned size.
 
