@@ -529,3 +529,23 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r32
+     - eedc667
+     - rf_bank
+     - spare trials, the last routed and through the early check and logic group (layout's timing)
+     - +118.6
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r32
+     - eedc667
+     - tarifa_rf
+     - spare trials, the last routed and timed by sign-off (``--only timing``)
+     - +65.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
