@@ -149,6 +149,16 @@ check-spares-rf_bank check-spares-tarifa_rf: check-spares-%: $(BUILD)/%/$(SPARE_
 	  > $(BUILD)/$*/check_spares.$(SPARE_STAGE).log 2>&1 || { grep -E "FAIL|Error" $(BUILD)/$*/check_spares.$(SPARE_STAGE).log; exit 1; }
 	grep -E "^(spares|reach|SPARE)" $(BUILD)/$*/check_spares.$(SPARE_STAGE).log
 
+# The routed levels' spare cells, one row each, for the integration notes.
+# Committed with this rule as their generator.
+doc/spares/%.csv: $(BUILD)/%/6_final.def flow/spare_check.py
+	mkdir -p $(@D)
+	CHECK_LIST=$@ $(call spare_check,$*,$(BUILD)/$*/6_final.def,$(flow_lefs.$*),$(SPARE_REACH.$*)) \
+	  > $(BUILD)/$*/spare_list.log 2>&1 || { grep -E "FAIL|Error" $(BUILD)/$*/spare_list.log; exit 1; }
+
+.PHONY: spare-lists
+spare-lists: doc/spares/rf_bank.csv doc/spares/tarifa_rf.csv
+
 # good.def must pass, and each other layout in tests/cases/spares must fail
 # with its own message.
 spare_cases = far_register:registers.lie.more untied_input:is.not.on.a.spare.tie placed_spare:is.not.fixed \

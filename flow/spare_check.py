@@ -12,6 +12,7 @@ tech_tcl = os.environ["CHECK_TECH_TCL"]
 reach_limit = float(os.environ["CHECK_REACH_UM"])
 group_cells = int(os.environ["CHECK_GROUP_CELLS"])
 group_flops = int(os.environ["CHECK_GROUP_FLOPS"])
+spare_list = os.environ.get("CHECK_LIST", "")
 failures = []
 
 
@@ -156,6 +157,16 @@ for net_name, members in sorted(groups.items()):
 if not centres:
     fail("no spare group has a tie cell")
     finish()
+if spare_list:
+    with open(spare_list, "w") as out:
+        out.write("# spare cells of %s, written by flow/spare_check.py from %s\n" % (level, os.path.basename(layout_def)))
+        out.write("group,instance,cell,x_um,y_um,orientation\n")
+        for members in sorted(groups.values(), key=lambda group: group[0].getName()):
+            label = members[0].getName()[len("spare_"):-len("_tie")]
+            for inst in sorted(members, key=lambda inst: inst.getName()):
+                x, y = inst.getLocation()
+                out.write("%s,%s,%s,%.3f,%.3f,%s\n" % (label, inst.getName(), inst.getMaster().getName(),
+                                                       um(x), um(y), inst.getOrient()))
 grouped = sum(len(members) for members in groups.values())
 if grouped != len(spares):
     fail("%d spare cells belong to no group" % (len(spares) - grouped))
