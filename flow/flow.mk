@@ -220,9 +220,26 @@ doc/images/rf_bank_sram_gates.png: $(BUILD)/rf_bank/6_final.def $(BUILD)/rf_bank
 	  $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(BUILD)/rf_bank/doc_gate_picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/rf_bank/doc_gate_picture.log; exit 1; }
 
+# A spare group in the bank's west pair channel and one beside the top's
+# first merge, routed, with the wires of the groups' tie nets alone.
+SPARE_PICTURE_AREA.rf_bank ?= 12.5 20.5 20.5 25.5
+SPARE_PICTURE_AREA.tarifa_rf ?= 96.5 31 105.5 37.5
+
+$(BUILD)/%/spare.nets: $(BUILD)/%/6_final.def
+	awk '/^NETS /,/^END NETS/' $< | grep -E '^ *- spare_' | awk '{ print $$2 }' > $@
+	test -s $@
+
+doc/images/%_spares.png: $(BUILD)/%/6_final.def $(BUILD)/%/spare.nets $(FLOW_SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(flow_lefs.$*)" PICTURE_DEF=$(BUILD)/$*/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.02 \
+	  PICTURE_AREA="$(SPARE_PICTURE_AREA.$*)" PICTURE_NETS=$(BUILD)/$*/spare.nets QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_VIEWER) -no_init -exit $(FLOW_SCRIPTS)/picture.tcl > $(BUILD)/$*/doc_spare_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/doc_spare_picture.log; exit 1; }
+
 .PHONY: pictures
 pictures: doc/images/tarifa_rf_place.png doc/images/rf_bank_place.png doc/images/tarifa_rf_route.png \
-  doc/images/rf_bank_route.png doc/images/tarifa_rf_congestion.png doc/images/rf_bank_sram_gates.png
+  doc/images/rf_bank_route.png doc/images/tarifa_rf_congestion.png doc/images/rf_bank_sram_gates.png \
+  doc/images/rf_bank_spares.png doc/images/tarifa_rf_spares.png
 
 # The wires of the top's hold buffers in the east column beside u_bank3,
 # where the receive registers of its merge stand, from the finished top of
