@@ -437,6 +437,44 @@ follows the accesses, so a workload with more accesses a cycle draws more: a
 bank that reads or writes a row in every cycle clocks its SRAMs as release
 1.1 did.
 
+Spare cells
+-----------
+
+Release 1.4 holds spare gates and flip-flops in both levels for a later
+change on metal alone. A group is 14 cells around its own tie-low cell:
+
+============= ===== ========================================
+Cell          Count Inputs and output at hand-off
+============= ===== ========================================
+INVx1_R       2     ``A`` on the group's tie, ``Y`` open
+INVx3_R       2     ``A`` on the tie, ``Y`` open
+NAND2x1_R     2     ``A``, ``B`` on the tie, ``Y`` open
+NOR2x1_R      2     ``A``, ``B`` on the tie, ``Y`` open
+AOI22x1_R     1     four inputs on the tie, ``Y`` open
+OAI22x1_R     1     four inputs on the tie, ``Y`` open
+XOR2x1_R      1     ``A``, ``B`` on the tie, ``Y`` open
+SDFHx1_L      2     ``D``, ``SI``, ``SE`` on the tie, ``CLK`` on the
+                    level's free clock, ``QN`` open
+TIELOx1_L     1     ``L`` drives the group's tie net
+============= ===== ========================================
+
+Each bank holds 7 groups, two in each pair channel and three in the logic
+region, and the top holds 14, beside each merge, at the issue and write-back
+inputs, at the middle channel's crossings and beside the operand registers.
+Every functional register lies within 30 um (bank) or 60 um (top) of a
+group. The instances are named ``spare_GROUP_CELL`` (for example
+``u_bank3/spare_channel0_south_nand1`` in a copy) and are listed with their
+locations in ``doc/spares/rf_bank.csv`` and ``doc/spares/tarifa_rf.csv``.
+
+Spares are not on the scan chain and are not counted in the segment
+lengths above. Their flip-flops are sinks of the clock tree, so a change
+that uses one keeps the free clock. A register that must load only on an
+enable takes a spare AOI22 or OAI22 as its hold feedback, and is never moved
+to a nearby leaf net, which in a bank's channels belongs to a register gate.
+A used spare flip-flop is threaded into the chain on metal. Every spare
+input pin can be reached on M2 to M4, because no group stands under an M5
+strap's via stack or against a macro halo.
+
 Hand-off views
 --------------
 
