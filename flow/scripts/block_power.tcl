@@ -72,7 +72,15 @@ if {![regexp -line {^unannotated +([0-9]+)$} $activity -> unannotated_count]
     || ![regexp -line {^Unannotated pins:$} $activity]} {
   error "the activity annotation report was not understood"
 }
+# The outputs of spare cells stand on no net (make check-spares holds them
+# open), so they have no wire to switch and cannot be in the record. They
+# are counted apart.
+proc spare_output {name} {
+  return [regexp {(^|/)spare_[^/]+/(Y|QN)$} $name]
+}
+
 set unannotated_pins {}
+set spare_outputs {}
 set listing 0
 foreach line [split $activity \n] {
   if {$line == "Unannotated pins:"} {
@@ -84,6 +92,20 @@ foreach line [split $activity \n] {
 if {[llength $unannotated_pins] != $unannotated_count} {
   error "the activity report counts $unannotated_count pins without activity and lists [llength $unannotated_pins]"
 }
+set listed $unannotated_pins
+set unannotated_pins {}
+foreach name $listed {
+  if {[spare_output $name]} {
+    lappend spare_outputs $name
+  } else {
+    lappend unannotated_pins $name
+  }
+}
+set unannotated_count [llength $unannotated_pins]
+puts "block power: [llength $spare_outputs] outputs of spare cells left out of the activity checks"
+set channel [open $out/spare_outputs.txt w]
+puts $channel [join $spare_outputs \n]
+close $channel
 set channel [open $out/unannotated_pins.txt w]
 puts $channel [join $unannotated_pins \n]
 close $channel
@@ -144,10 +166,10 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set origin [lindex [get_property $pin activity] 2]
-  if {$origin == "saif" || $origin == "constant"} {
+  set name [get_full_name $pin]
+  if {$origin == "saif" || $origin == "constant" || [spare_output $name]} {
     continue
   }
-  set name [get_full_name $pin]
   if {[dict exists $read_pins $name]} {
     incr idle_read
   } else {
