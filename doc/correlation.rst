@@ -225,10 +225,208 @@ repairs to its margin lands at 0 or better at sign-off.
 Results
 -------
 
-Release 1.3 ships with the layouts of run r31, one ``make signoff`` of
-commit e009a57 from a clean checkout, and the tables of this section are
-those of its correlation and flat timing. The earlier releases follow as
-history.
+Release 1.4 ships with the layouts of run r33, one ``make signoff`` of
+commit eedc667 from a clean checkout, with spare cells in both levels. The
+set-up values are those of release 1.3. Its tables come first, and the
+earlier releases follow as history.
+
+Release 1.4 (run r33)
+~~~~~~~~~~~~~~~~~~~~~
+
+``rf_bank``
+^^^^^^^^^^^
+
+From the bank's layout of run r33, which signed off at +132.0 ps setup at
+SS and +0.1 ps hold at FF. The check matched 7,460 nets, whose set-up
+capacitance is 1.3% over extraction in all:
+
+===== ========= ==== ======== ======= ========= ======== =========== =======
+Layer Wire (um) Nets Set-up C C error Fitting C Set-up R Extracted R R error
+===== ========= ==== ======== ======= ========= ======== =========== =======
+M2    8,898     638  0.1808   −2.2%   0.1849    29.7     29.7        +0.0%
+M3    19,700    707  0.1598   +3.4%   0.1545    31.3     31.3        +0.1%
+M4    10,731    123  0.1813   +10.6%  0.1640    18.0     18.0        −0.2%
+M5    17,803    183  0.1674   −4.6%   0.1755    19.0     19.0        +0.0%
+M6    13,908    62   0.1730   +5.2%   0.1644    11.9     11.9        +0.2%
+===== ========= ==== ======== ======= ========= ======== =========== =======
+
+Arrival on the 500 worst setup paths, the wire models of the placement
+estimate and the long signal nets of the paths:
+
+============== ===== ========== =========== ======= ================= ========= ======================================================================================
+Estimate       Paths Mean error Worst error Over 5% Launch clock (ps) Data path Worst path (extracted, estimated ps)
+============== ===== ========== =========== ======= ================= ========= ======================================================================================
+global_routing 500   +1.98%     +4.51%      0       +8.6              +0.94%    u_port.port_q[0]$_DFF_P_/QN -> scan_out (341.3, 356.7)
+placement      500   +0.39%     −3.08%      0       +2.4              +0.07%    wb_rot_q[0]$_DFF_P_/QN -> u_memory.g_slot[7].write_data_q[10]$_DFF_P_/D (825.7, 800.3)
+============== ===== ========== =========== ======= ================= ========= ======================================================================================
+
+====== ===== ============ =========== ======== ========= ======= ======== ========= =======
+Nets   Count Steiner (um) Routed (um) Set-up R Fitting R R error Set-up C Fitting C C error
+====== ===== ============ =========== ======== ========= ======= ======== ========= =======
+signal 7156  61,618       62,383      20.1     19.6      +2.7%   0.1731   0.1715    +0.9%
+clock  174   3,094        4,605       24.3     22.4      +8.5%   0.2330   0.2161    +7.8%
+====== ===== ============ =========== ======== ========= ======= ======== ========= =======
+
+============== ====================== ==================================== =========================
+Estimate       Nets of 30 um and more Extracted C per um (5%, median, 95%) C error (5%, median, 95%)
+============== ====================== ==================================== =========================
+global_routing 78                     0.107, 0.168, 0.208                  −19.0%, +3.1%, +36.0%
+placement      78                     0.107, 0.168, 0.208                  −16.9%, +2.9%, +61.6%
+============== ====================== ==================================== =========================
+
+Setup WNS at SS by stage:
+
+===================== ================== ================== ================== ================
+Stage                 Predicted WNS (ps) Over sign-off (ps) Margin needed (ps) Flow margin (ps)
+===================== ================== ================== ================== ================
+placement             146.7              +14.7              15                 10
+clock tree            114.7              −17.3              0                  10
+global route          116.7              −15.3              0                  5
+detailed route        118.6              −13.4              0                  n/a
+extracted, this timer 130.4              −1.6
+sign-off              132.0
+===================== ================== ================== ================== ================
+
+The bank's paths are within the target for the first time (+4.51% worst
+at global route). M4 fits 10.6% under its set-up value, against 6.2% in
+r31, on 123 nets against 92. The signed-off WNS lies 15.3 ps above the
+global-route prediction.
+
+``tarifa_rf``
+^^^^^^^^^^^^^
+
+From the top's layout of run r33, which signed off at +65.1 ps setup at
+SS and +5.1 ps hold at FF. The check matched 18,625 nets, whose set-up
+capacitance is 2.5% under extraction in all:
+
+===== ========= ==== ======== ======= ========= ======== =========== =======
+Layer Wire (um) Nets Set-up C C error Fitting C Set-up R Extracted R R error
+===== ========= ==== ======== ======= ========= ======== =========== =======
+M2    103,634   2467 0.1545   −11.9%  0.1753    29.7     29.7        −0.0%
+M3    67,170    1875 0.1586   −0.9%   0.1601    31.3     31.3        +0.1%
+M4    126,597   1588 0.1697   −2.1%   0.1734    18.0     18.0        −0.2%
+M5    67,479    660  0.1886   +8.6%   0.1736    19.0     19.0        +0.0%
+M6    89,686    527  0.2129   +7.2%   0.1985    11.9     11.9        +0.2%
+M7    45,927    243  0.1840   −2.4%   0.1885    12.5     12.5        −0.1%
+===== ========= ==== ======== ======= ========= ======== =========== =======
+
+Arrival on the 500 worst setup paths, the wire models of the placement
+estimate and the long signal nets of the paths:
+
+============== ===== ========== =========== ======= ================= ========= ============================================================================================
+Estimate       Paths Mean error Worst error Over 5% Launch clock (ps) Data path Worst path (extracted, estimated ps)
+============== ===== ========== =========== ======= ================= ========= ============================================================================================
+global_routing 500   +2.33%     +8.18%      41      +25.0             +0.31%    u_crossbar.select[15]$_DFFE_PP_/QN -> u_crossbar.op_b_data[101]$_DFFE_PP_/D (1186.0, 1283.0)
+placement      500   +1.66%     +9.51%      42      +21.1             −0.20%    u_writeback.bank_wb_rot[1]$_DFFE_PP_/QN -> u_bank4/wb_rot[1] (1073.0, 1175.0)
+============== ===== ========== =========== ======= ================= ========= ============================================================================================
+
+====== ===== ============ =========== ======== ========= ======= ======== ========= =======
+Nets   Count Steiner (um) Routed (um) Set-up R Fitting R R error Set-up C Fitting C C error
+====== ===== ============ =========== ======== ========= ======= ======== ========= =======
+signal 18175 478,031      485,710     20.3     20.3      −0.2%   0.1851   0.1851    +0.0%
+clock  208   4,485        7,264       20.7     17.1      +21.3%  0.2680   0.2390    +12.2%
+====== ===== ============ =========== ======== ========= ======= ======== ========= =======
+
+============== ====================== ==================================== =========================
+Estimate       Nets of 30 um and more Extracted C per um (5%, median, 95%) C error (5%, median, 95%)
+============== ====================== ==================================== =========================
+global_routing 1803                   0.136, 0.207, 0.267                  −26.3%, −3.0%, +28.5%
+placement      1803                   0.136, 0.207, 0.267                  −30.7%, −10.5%, +35.8%
+============== ====================== ==================================== =========================
+
+Setup WNS at SS by stage:
+
+===================== ================== ================== ================== ================
+Stage                 Predicted WNS (ps) Over sign-off (ps) Margin needed (ps) Flow margin (ps)
+===================== ================== ================== ================== ================
+placement             93.7               +28.6              29                 16
+clock tree            42.7               −22.4              0                  10
+global route          56.9               −8.2               0                  5
+detailed route        57.5               −7.6               0                  n/a
+extracted, this timer 57.3               −7.7
+sign-off              65.1
+===================== ================== ================== ================== ================
+
+The signed-off WNS lies 8.2 ps above the global-route prediction, so the
+stage margin is met. Sign-off reads the top 7.7 ps better than this check's
+timer on the flow's extracted wires, where release 1.3 read it 10.2 ps
+worse. Placement now reads 28.6 ps over sign-off, more than its 16 ps
+margin, which the rule of section Stage margins does not judge.
+
+Stage margin and the two extractions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 10.2 ps of release 1.3 between this check's timer and sign-off on the
+top's worst path (``u_crossbar.select[7]`` to ``u_crossbar.op_a_data[6]``)
+was traced term by term (run r32). Clocks, derates, uncertainty, CRPR and
+Liberty agree. The sign-off command extracts the layout itself and writes a
+long straight wire as one resistor of 1.1 to 1.4 kohm with most of its
+capacitance on the far node, where the layout tool's extraction splits it
+into pieces of at most 50 ohm. Net totals agree within a few percent, but
+the wire delay of such a net roughly doubles. Two merge-to-merge nets gave
+about 15 ps of the path's data arrival, and timing the flow's session on the
+sign-off command's SPEF alone reproduced its 55.29 ps.
+
+The term recurs across the top's layouts (about 2,000 such resistors in
+r29 and in r31, costing crossbar paths up to 40 ps) and not in the bank (4
+or 5, on none of its worst paths). It shows in the top's worst slack only
+when a crossbar path is the worst, so the flow's timing was not changed.
+Sign-off less the global-route prediction, in ps:
+
+======= ========== ========== ========== ========== ==========
+Level   r15 (1.0)  r28 (1.2)  r29 (1.2)  r31 (1.3)  r33 (1.4)
+======= ========== ========== ========== ========== ==========
+bank    +17.8      +26.4      +26.4      +16.9      +15.3
+top     +6.9       −19.4      +5.7       −20.4      +8.2
+======= ========== ========== ========== ========== ==========
+
+Flat timing
+^^^^^^^^^^^
+
+Flat timing of the top with all eight banks, on the layouts of run r33.
+The reference is the mean clock arrival over the top's 2,458 registers,
+which count its 28 spare flops:
+
+=========== ================================================ ============
+Corner      Port reference                                   Latency
+=========== ================================================ ============
+SS          ``u_writeback.data_q[83]$_DFF_P_/CLK``           460.2 ps
+FF          ``u_crossbar.bus_bank_q[4]$_DFF_P_/CLK``         269.5 ps
+=========== ================================================ ============
+
+================ ============= ============
+Group            Setup at SS   Hold at FF
+================ ============= ============
+``ports``        +80.1 ps      +10.4 ps
+``inside_level`` +57.3 ps      +6.1 ps
+``top_to_banks`` +144.8 ps     +60.3 ps
+``banks_to_top`` +410.4 ps     +5.7 ps
+``inside_banks`` +209.2 ps     +2.1 ps
+================ ============= ============
+
+The clock arrival spread over the 19,226 sinks is 80.2 ps at SS and 49.7 ps
+at FF. Hold inside the banks is 2.0 ps above the bank's own sign-off
+figure.
+
+Against the targets
+^^^^^^^^^^^^^^^^^^^
+
+====================================================== ========================================= ==========
+Target                                                 Run r33                                   Result
+====================================================== ========================================= ==========
+clock skew across the hierarchy, flat, at SS and FF    80.2 and 49.7 ps                          pass
+setup WNS, flat, at SS                                 +57.3 ps                                  pass
+hold WNS, flat, at FF                                  +2.1 ps                                   pass
+set-up capacitance per layer against extraction        bank +10.6% (M4), top −11.9% (M2) worst   fail
+estimated arrival on the 500 worst setup paths         bank +4.51%, top +9.51% worst             fail (top)
+signed-off setup WNS below the global-route prediction bank 15.3 ps above, top 8.2 ps above      pass
+====================================================== ========================================= ==========
+
+Setting the bank's M4 and the top's M2 to the middle of the fits of r31
+and r33 (0.1674 and 0.1705) left the top's global route two gcell edges
+over capacity in a trial after run r33, at the east end of the north strip
+and a south strip corner, as a higher M2 did in release 1.3. The values of
+release 1.3 were kept and the capacitance target is open.
 
 Release 1.3 (run r31)
 ~~~~~~~~~~~~~~~~~~~~~

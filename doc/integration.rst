@@ -6,16 +6,22 @@ Tarifa-RF integration notes
 runs at 0.943 ns at the slow corner. A shader core places four copies. Each
 copy has its own pins, clock select, reset synchronizer, scan chain and
 supply pins, and the copies share nothing inside. Every note below therefore
-holds for each copy alone. Four copies take 336,843 um2 and draw 264 mW on
-the workload by the figures of run r31 (an estimate, section Power and
+holds for each copy alone. Four copies take 336,843 um2 and draw 270 mW on
+the workload by the figures of run r33 (an estimate, section Power and
 supply).
 
 What the ports do cycle by cycle is defined in the Tarifa-RF interface note,
 and the sizes and budgets are derived in the Tarifa-RF specification. Figures
-here are from run r31 (release 1.3) unless another run is named. That run is
-one ``make signoff`` from a clean checkout of commit e009a57.
+here are from run r33 (release 1.4) unless another run is named. That run is
+one ``make signoff`` from a clean checkout of commit eedc667.
 
-Release 1.3 changes the layout alone. Its RTL, ports, pins, budgets, latency
+Release 1.4 changes the layout alone. It adds 7 groups of spare cells to
+each bank and 14 to the top, placed, powered and clocked, so that the next
+change can be made on metal alone (section Spare cells). Its RTL, ports,
+pins, budgets, latency and schedule are those of release 1.3. The spare
+flops' clock branches raise the block's workload power by about 1 mW.
+
+Release 1.3 changed the layout alone. Its RTL, ports, pins, budgets, latency
 and schedule are those of release 1.2, which gates each SRAM's clock. The
 hold padding was taken back to its causes, and the block (eight banks and
 the top) now holds 4,730 hold buffers against 19,766 in release 1.2 (run
@@ -133,11 +139,11 @@ no input delay. Its wire to the synchronizer's first stage is bounded to
 400 ps and has no hold check. Setup uncertainty is 28 ps and hold uncertainty
 8 ps in both modes, with 5% derates on cells and nets and 10% on the SRAMs.
 
-The top's worst setup path in run r31 lies inside the crossbar, from
-``u_crossbar.select[7]`` to the operand register ``u_crossbar.op_a_data[6]``
-(+55.3 ps at SS). Its worst path from a port starts at ``iss_cfg`` and ends
-at ``u_writeback.beat_count[1]`` (+82.6 ps). Inside each bank the least slack
-is left by the ``wb_valid`` pin, at the write-back clock gate (+126.2 ps).
+The top's worst setup path in run r33 lies inside the crossbar, from
+``u_crossbar.select[16]`` to the operand register ``u_crossbar.op_c_data[91]``
+(+65.1 ps at SS). Its paths from the ports keep +80.1 ps in flat timing.
+Inside each bank the least slack is left by the ``wb_valid`` pin, at the
+write-back clock gate (+132.0 ps).
 
 Clocks
 ------
@@ -168,24 +174,25 @@ instead.
 ============================================================ =============== ========================
 Figure                                                       Value           Run
 ============================================================ =============== ========================
-mean clock latency of the top's registers from ``clk``, SS   426.8 ps        r31 (flat timing)
-the same at FF                                               250.4 ps        r31 (flat timing)
-clock arrival spread over all 19,086 sinks, SS and FF        75.0, 68.1 ps   r31 (flat timing)
-mean clock arrival from ``clk`` at sign-off, SS              435.7 ps        r31
-mean clock arrival from ``scan_clk`` at sign-off, SS and FF  414.5, 246.6 ps r31
-clock skew at sign-off, bank and top                         28.8, 66.4 ps   r31
-latency of the bank alone from its own clock pin, SS         188.1 ps        r31
-port register skew, SS (limit 47.2 ps), bank and top         13.7, 30.0 ps   r31
-clock slew, TT (limit 60 ps), bank and top                   34.4, 43.1 ps   r31
+mean clock latency of the top's registers from ``clk``, SS   460.2 ps        r33 (flat timing)
+the same at FF                                               269.5 ps        r33 (flat timing)
+clock arrival spread over all 19,226 sinks, SS and FF        80.2, 49.7 ps   r33 (flat timing)
+mean clock arrival from ``clk`` at sign-off, SS              467.6 ps        r33
+mean clock arrival from ``scan_clk`` at sign-off, SS and FF  449.5, 266.6 ps r33
+clock skew at sign-off, bank and top                         40.1, 68.1 ps   r33
+latency of the bank alone from its own clock pin, SS         215.4 ps        r33
+port register skew, SS (limit 47.2 ps), bank and top         14.6, 38.3 ps   r33
+clock slew, TT (limit 60 ps), bank and top                   31.5, 44.3 ps   r33
 ============================================================ =============== ========================
 
-Flat timing takes its means over the top's 2,430 registers and reads the
+Flat timing takes its means over the top's 2,458 registers, its 28 spare
+flops included, and reads the
 banks from their netlists and SPEF. Sign-off reads the banks as timing views.
 Flat timing reads the functional constraints alone, so the delay from
 ``scan_clk`` is given by sign-off only.
 
 The chip's tree should take each copy's ``clk`` pin as a sink with about
-427 ps of insertion delay at SS and 250 ps at FF, so that the scheduler's and
+460 ps of insertion delay at SS and 270 ps at FF, so that the scheduler's and
 the ALU's registers are clocked with the block's registers, which the
 budgets assume. The top's timing views are written with the clock propagated,
 so their arcs include this delay. No record gives the insertion delay as read
@@ -307,16 +314,16 @@ from the hand-off netlist. No separate chain description is handed off.
 ============================ ========== ==========================================
 Segment                      Flip-flops Run
 ============================ ========== ==========================================
-each bank, ``u_bank0`` to 7  2,066      r31
-the top's own registers      2,430      r31
-whole chain                  18,958     r31 (scan shift)
+each bank, ``u_bank0`` to 7  2,066      r33
+the top's own registers      2,430      r33
+whole chain                  18,958     r33 (scan shift)
 ============================ ========== ==========================================
 
 The kit's scan flip-flop has only an inverted output, and a value is inverted
 once at every stage that it passes. A pattern tool must take each bit's
 polarity from its position in the chain. The shift clock is ``scan_clk`` at
 10 ns, and one full load takes 18,958 cycles (190 us). The scan shift check
-passed on the routed netlists of run r31 (18,958 flops, no mismatch).
+passed on the routed netlists of run r33 (18,958 flops, no mismatch).
 
 Clock gates take ``scan_en`` as their test enable and stay open while the
 chain shifts, except the gate in front of each SRAM, which ``scan_en`` holds
@@ -364,17 +371,17 @@ Static drop is shared between the levels, since their drops add:
 ========================= ======== ======================= ===========
 Level                     Share    Static drop             Run
 ========================= ======== ======================= ===========
-``rf_bank``               0.6%     0.20% VDD, 0.17% VSS    r31
-``tarifa_rf``             2.4%     0.55% VDD, 0.68% VSS    r31
-both                      3.0%     0.85% at most           r31
+``rf_bank``               0.6%     0.16% VDD, 0.14% VSS    r33
+``tarifa_rf``             2.4%     0.64% VDD, 0.73% VSS    r33
+both                      3.0%     0.89% at most           r33
 ========================= ======== ======================= ===========
 
 The bank is analysed on its own, with its 255 ``VDD`` and 255 ``VSS`` pin
-shapes on M6 held at the ideal supply. Its worst points in run r31 are at
-a clock buffer, ``clkbuf_0_clk`` (1.41 mV on ``VDD``, 1.16 mV on
-``VSS``). The worst points of the top are its own cells, a clock buffer
-(``clkbuf_leaf_81__02439_``, 3.88 mV on ``VDD``) and a crossbar merge's
-buffer (``u_crossbar.u_merge2/rebuffer18084``, 4.79 mV on ``VSS``). The
+shapes on M6 held at the ideal supply. Its worst points in run r33 are at
+a leaf clock buffer, ``clkbuf_leaf_21_clk`` (1.09 mV on ``VDD``, 1.01 mV on
+``VSS``). The worst points of the top are its own leaf clock buffers
+(``clkbuf_leaf_92__02439_``, 4.50 mV on ``VDD``, and
+``clkbuf_leaf_28__02439_`` in the west column, 5.14 mV on ``VSS``). The
 top's analysis starts at the bumps. The chip's grid above them and the
 package lie outside the 3%.
 
@@ -384,8 +391,8 @@ Figure                                     Value            Source
 each SRAM, Liberty power, bank's run       1.24 to 1.26 mW  run r31
 each SRAM, counted with the adder          2.51 to 2.53 mW  run r31
 each SRAM, specified                       2.5 mW at least  specification, Power
-one bank, TT, bank's run, with adder       22.57 mW         run r31
-one copy of the top, TT, sign-off          191.37 mW        run r31
+one bank, TT, bank's run, with adder       22.74 mW         run r33
+one copy of the top, TT, sign-off          193.01 mW        run r33
 ========================================== ================ ======================
 
 Since release 1.2 each SRAM is clocked only in the cycles of its accesses.
@@ -416,21 +423,23 @@ switching is added from the run, and the internal power of the flop inputs
 on those nets is left out. Every figure rests on the SRAM's typical view and
 is an estimate.
 
-======================================= ============ ============
-Figure (mW)                             release 1.1  release 1.3
-======================================= ============ ============
-SRAM clock energy (SRAM internal)       182.96       35.35
-SRAM leakage                            8.25         8.25
-SRAM switching (read data)              0.81         0.38
-bank logic and clock tree               18.26        11.06
-top logic and clock tree                11.88        10.94
-total                                   222.15       65.97
-SRAM clock edges in the window          225,664      43,208
-======================================= ============ ============
+======================================= ============ ============ ============
+Figure (mW)                             release 1.1  release 1.3  release 1.4
+======================================= ============ ============ ============
+SRAM clock energy (SRAM internal)       182.96       35.35        35.35
+SRAM leakage                            8.25         8.25         8.25
+SRAM switching (read data)              0.81         0.38         0.36
+bank logic and clock tree               18.26        11.06        12.23
+top logic and clock tree                11.88        10.94        11.25
+total                                   222.15       65.97        67.44
+SRAM clock edges in the window          225,664      43,208       43,208
+======================================= ============ ============ ============
 
 Release 1.1 is its ECO top with the banks of release 1.0, built from its
-commit in a build folder of its own. Release 1.3 (run r31) draws 29.7% of
-it, under the target of 45%. Release 1.2 drew 67.17 mW on the same workload
+commit in a build folder of its own. Release 1.4 (run r33) draws 30.4% of
+it, under the target of 45%, and release 1.3 (run r31) drew 29.7%. The
+spare flops' clock branches take most of release 1.4's 1.47 mW more (run
+r33). Release 1.2 drew 67.17 mW on the same workload
 (run r29). Release 1.3's layout saves 0.93 mW in the top's logic and clock
 tree and 0.27 mW in the banks'. Since release 1.2 the SRAM clock energy
 follows the accesses, so a workload with more accesses a cycle draws more: a
@@ -524,7 +533,7 @@ missing or empty view or a failed read-back:
   empty cell but the SRAM.
 
 The read-back was seen to fail on a truncated Liberty and an empty SPEF. In
-run r31 the views of both levels passed it in every corner and mode.
+run r33 the views of both levels passed it in every corner and mode.
 
 Estimates
 ---------
@@ -532,17 +541,17 @@ Estimates
 =============================================== =============== ======
 Figure                                          Value           Run
 =============================================== =============== ======
-bank setup at SS, sign-off                      +126.2 ps       r31
-bank hold at FF, sign-off                       +1.2 ps         r31
-top setup at SS, sign-off                       +55.3 ps        r31
-top hold at FF, sign-off                        +5.1 ps         r31
-flat setup at SS                                +65.5 ps        r31
-flat hold at FF, in the banks and at the ports  +4.5, +10.2 ps  r31
-flat hold at FF, inside the top                 +4.8 ps         r31
+bank setup at SS, sign-off                      +132.0 ps       r33
+bank hold at FF, sign-off                       +0.1 ps         r33
+top setup at SS, sign-off                       +65.1 ps        r33
+top hold at FF, sign-off                        +5.1 ps         r33
+flat setup at SS                                +57.3 ps        r33
+flat hold at FF, in the banks and at the ports  +2.1, +10.4 ps  r33
+flat hold at FF, inside the top                 +6.1 ps         r33
 =============================================== =============== ======
 
 The bank's worst hold path runs from a write-data register into its SRAM
-(slot 5).
+(slot 4). The router repairs hold there to a margin of 0.
 
 Every one of these is an estimate:
 
@@ -551,9 +560,12 @@ Every one of these is an estimate:
   5%, at the SS and FF corners alike.
 - The top's sign-off figures rest on the banks' timing views, written from
   the routed banks of the same run. Flat timing times the banks from their
-  netlists and SPEF instead, but it reads the same SRAM view. In run r31
-  both find the same worst setup path inside the top's crossbar, and flat
-  timing reads it 10.2 ps better, mostly on the data path (15.3 ps shorter).
+  netlists and SPEF instead, but it reads the same SRAM view. Sign-off
+  extracts the layout itself and writes a long straight wire as one
+  resistor with its capacitance at the far end, so the top's long crossbar
+  wires read slower there than in flat timing, by up to 40 ps on a path
+  (run r32). In run r33 sign-off reads the top's worst path 7.7 ps better
+  than flat timing.
 - The three SPEF corners carry the same parasitics.
 - The power and IR figures rest on the SRAM's one Liberty view and on the
   workload's activity.
@@ -561,19 +573,19 @@ Every one of these is an estimate:
 Not signed off
 --------------
 
-The bank is signed off. In run r31 ``rf_bank`` passed every check of its
+The bank is signed off. In run r33 ``rf_bank`` passed every check of its
 sign-off run (SIGNOFF PASS), with 28 of 30 mutants caught over all modules
 and 15 of 20 in control logic against bars of 26 and 14. Its mutants are
 judged on its own testbench of twelve runs, which drives the bank's pins as
 the top's schedule does, and on the shift testbench of release 1.2.
 
-The top is not. In run r31 ``tarifa_rf`` is SIGNOFF OPEN on its mutant bar
+The top is not. In run r33 ``tarifa_rf`` is SIGNOFF OPEN on its mutant bar
 alone, with 24 of 30 caught over all modules (26 needed) and 17 of 20 in
 control logic. Its levels check passes, since it reads the bank's PASS. The
 six survivors over all modules are the same changes as in releases 1.0 and
 1.1 and are unreachable at the top's ports, and the sign-off command's own
 analysis was seen not to decide them (numbers of the draw of releases 1.2
-and 1.3):
+to 1.4):
 
 - Five (10, 14, 18, 19 and 22) sit in a bank's fourth read context or
   row-buffer entry, which the issue spacing never allocates, so they change
@@ -591,27 +603,27 @@ the port invariant behind the clock gate's survivor: the crossbar takes a
 bank's port only in the cycle after the bank has loaded it for a beat (runs
 r19 and r20).
 
-The project's own correlation of the technology set-up meets its capacitance
-target and misses its path target (Tarifa-RF timing correlation note, section
-Results):
+The project's own correlation of the technology set-up meets its stage
+margin and misses its capacitance and path targets in run r33 (Tarifa-RF
+timing correlation note, section Results):
 
-- Capacitance against extraction (limit 10%) is within 6.7% on every layer
-  at both levels in run r31. The top's M4 and M6 values are fitted to
-  release 1.2's layouts (runs r28 and r29), and its M2 value was raised
-  towards the fit of release 1.3's first layout (run r30).
-- Arrival on the 500 worst setup paths (limit 5% on every path) is +7.6%
-  worst in the bank and +12.4% worst at the top in run r31. On global
-  routes the launch clock reads 6.7 ps (bank) and 19.8 ps (top) late on
-  average. The worst paths end at the bank's port register
-  (``u_port.port_q``) and at the banks' ``wb_data`` pins from the top's
-  write-back broadcast (``u_writeback.bank_wb_data``).
+- Capacitance against extraction (limit 10%) is within 8.6% on every layer
+  but two: the bank's M4 reads 10.6% over and the top's M2 11.9% under.
+  Setting both to the middle of the last two fits left the top's global
+  route two gcell edges over capacity, so release 1.3's values stand.
+- Arrival on the 500 worst setup paths (limit 5% on every path) is +4.5%
+  worst in the bank and +9.5% worst at the top. The top's worst paths run
+  from the crossbar's select to an operand register and from the write-back
+  broadcast to a bank's ``wb_rot`` pin.
+- The signed-off setup lies 15.3 ps (bank) and 8.2 ps (top) above the
+  global route's prediction, where the check allows 20 ps below.
 
-The path target judges the estimates before routing and does not change the
-signed-off figures. The same step also failed in run r31 because the top's
-signed-off setup of +55.3 ps lies 20.4 ps below the global route's
-prediction of +75.7 ps, where the check allows 20 ps.
+These targets judge the estimates before routing and do not change the
+signed-off figures. The block's workload power, 67.44 mW, is 0.81 mW over
+release 1.4's limit of 1% above release 1.3 (section Spare cells of the
+specification).
 
 No record analyses the dynamic drop, checks electromigration against a
 current limit, gives the IR drop with another bump phase, or places four
-copies together in a chip. The floorplan, SLVT, reset X, scan shift and IR
-spread checks passed in run r31.
+copies together in a chip. The floorplan, spare, SLVT, reset X, scan shift
+and IR spread checks passed in run r33.

@@ -686,9 +686,9 @@ top       east of each bank, in the outer half of its channel or   14
 Every functional register must lie within 30 um (bank) or 60 um (top) of a
 group's centre, measured centre to centre in Manhattan distance by
 ``make check-spares``, which also checks each group's cells, ties, open
-outputs and clocks. On release 1.3's placement and on the first layouts of
-this release, leaving out any one group breaks the rule at its level, and
-six groups in the bank reach 30.4 um.
+outputs and clocks. On this release's layouts, leaving out any one group
+breaks the rule at its level. At the top this holds on release 1.3's
+placement too, and there the best six groups in the bank reach 30.4 um.
 
 ================= ========= ======== =============== =================
 Level             Groups    Cells    Area share      Largest reach
@@ -698,6 +698,13 @@ Level             Groups    Cells    Area share      Largest reach
 whole design      70        980
 ================= ========= ======== =============== =================
 
-The area share is of the level's standard cells in the routed layout (run
-r32). Spares are not part of the planned size.
+The area share is of the level's standard cells in the routed layout (runs
+r32 and r33, which give the same layouts). Spares are not part of the
+planned size.
+
+The spares cost power mostly through their flip-flops' clock. The tree
+builder balances each bank's 14 spare flops, which stand away from the free
+clock's other sinks, with branches of their own (30 more tree buffers a
+bank), and the block's workload power rose from 65.97 to 67.44 mW, 0.81 mW
+over the release's limit of 1% (run r33). This target is open.
 

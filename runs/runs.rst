@@ -549,3 +549,23 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r33
+     - eedc667
+     - rf_bank
+     - ``make signoff`` from a clean checkout, release 1.4 with spare cells (PASS)
+     - +132.0
+     - 0
+     - +0.1 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r33
+     - eedc667
+     - tarifa_rf
+     - the same run (OPEN: mutants); correlation path, capacitance and block power targets open
+     - +65.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
