@@ -132,6 +132,23 @@ at the east end of the north strip and at a south strip corner, as a
 higher M2 value did in release 1.3, so the values were kept and the target
 stays open in ``signoff/pending``.
 
+Pictures
+--------
+
+.. image:: ../doc/images/rf_bank_spares.png
+   :alt: spare group in the bank's west pair channel with its tie net
+   :width: 400px
+
+The group ``channel0_south`` in the bank's west pair channel (x 12.5 to
+20.5 um, y 20.5 to 25.5 um), with the wires of the spare tie nets alone.
+
+.. image:: ../doc/images/tarifa_rf_spares.png
+   :alt: spare group beside the top's first merge with its tie net
+   :width: 400px
+
+The group ``merge0`` east of ``u_bank0``, beside the first merge (x 96.5
+to 105.5 um, y 31 to 37.5 um).
+
 What sign-off reads in the spares
 ---------------------------------
 
