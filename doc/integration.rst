@@ -18,8 +18,9 @@ one ``make signoff`` from a clean checkout of commit eedc667.
 Release 1.4 changes the layout alone. It adds 7 groups of spare cells to
 each bank and 14 to the top, placed, powered and clocked, so that the next
 change can be made on metal alone (section Spare cells). Its RTL, ports,
-pins, budgets, latency and schedule are those of release 1.3. The spare
-flops' clock branches raise the block's workload power by about 1 mW.
+pins, budgets, latency and schedule are those of release 1.3. With the
+spare flops among its sinks the banks' clock tree grew, and the block's
+workload power rose by 1.47 mW.
 
 Release 1.3 changed the layout alone. Its RTL, ports, pins, budgets, latency
 and schedule are those of release 1.2, which gates each SRAM's clock. The
@@ -438,8 +439,8 @@ SRAM clock edges in the window          225,664      43,208       43,208
 Release 1.1 is its ECO top with the banks of release 1.0, built from its
 commit in a build folder of its own. Release 1.4 (run r33) draws 30.4% of
 it, under the target of 45%, and release 1.3 (run r31) drew 29.7%. The
-spare flops' clock branches take most of release 1.4's 1.47 mW more (run
-r33). Release 1.2 drew 67.17 mW on the same workload
+banks' larger clock tree, with the spare flops among its sinks, takes most
+of release 1.4's 1.47 mW more (run r33). Release 1.2 drew 67.17 mW on the same workload
 (run r29). Release 1.3's layout saves 0.93 mW in the top's logic and clock
 tree and 0.27 mW in the banks'. Since release 1.2 the SRAM clock energy
 follows the accesses, so a workload with more accesses a cycle draws more: a

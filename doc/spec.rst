@@ -702,9 +702,8 @@ The area share is of the level's standard cells in the routed layout (runs
 r32 and r33, which give the same layouts). Spares are not part of the
 planned size.
 
-The spares cost power mostly through their flip-flops' clock. The tree
-builder balances each bank's 14 spare flops, which stand away from the free
-clock's other sinks, with branches of their own (30 more tree buffers a
-bank), and the block's workload power rose from 65.97 to 67.44 mW, 0.81 mW
-over the release's limit of 1% (run r33). This target is open.
+The spares cost power mostly through the clock. With its 14 spare flops
+among the sinks, each bank's tree holds 30 more buffers (171 against 141),
+and the block's workload power rose from 65.97 to 67.44 mW, 0.81 mW over
+the release's limit of 1% (run r33). This target is open.
 

@@ -108,18 +108,27 @@ Block power
 The block power is 1.47 mW above release 1.3 and 0.81 mW above its limit
 of 66.63 mW. The SRAMs draw the same (43.96 mW), and the cells 1.49 mW
 more. Nearly all of it is clock: the bank's tree holds 171 buffers against
-141 in r31, because the tree builder balances the bank's 14 spare flops,
-which stand in the channels and the logic region away from the free clock's
-other sinks, with branches of their own. The bank clock buffers take 3.68
-mW in the block against 2.71. The spare cells themselves take 0.19 mW, the
-clock pins of their 140 flops.
+141 in r31, and the bank clock buffers take 3.68 mW in the block against
+2.71. The spare cells themselves take 0.19 mW, the clock pins of their 140
+flops. The bank's 14 spare flops hang on eight leaf nets together with
+functional registers, two of them with only one or two others, so the
+extra buffers are not branches of the spares alone. The tree builder
+clustered and balanced the tree anew with the 14 added sinks, which we did
+not trace further.
 
-A trial after this run cut the spare flops' clocks before the tree and hung
-each on the nearest leaf net of the free tree. The bank then had 160 tree
-buffers, but its sign-off setup at SS fell to +109.1 ps, under the limit of
-+121.2 ps, on the port path from ``wb_valid`` to the write-back gate, whose
-reference is the mean clock arrival of the bank's registers. The balanced
-branches were kept, and the power target stays open in ``signoff/pending``.
+Two trials after this run took the spare flops off the tree:
+
+- Cut before the tree and hung on the nearest leaf net of the free tree
+  afterwards, the bank had 160 tree buffers, but its sign-off setup at SS
+  fell to +109.1 ps, under the limit of +121.2 ps, on the port path from
+  ``wb_valid`` to the write-back gate, whose reference is the mean clock
+  arrival of the bank's registers.
+- Moved after the tree to the nearest leaf net that also clocks functional
+  registers, with every buffer left without a load taken out, only 3 of
+  the 14 moved and no buffer came free, which showed that the spares have
+  no branch of their own.
+
+Neither was kept, and the power target stays open in ``signoff/pending``.
 
 Capacitance
 -----------
