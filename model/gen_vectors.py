@@ -983,7 +983,7 @@ def run_error(stim):
     stim.idle(6)
 
     # reset clears the error, beats up to cycle 4 ignored, cycle 5 counted
-    stim.reset(6)
+    stim.reset(MIN_RESET_CYCLES + 2)
     for _ in range(5):
         stim.tick(rng.getrandbits(128))
     stim.tick(rng.getrandbits(128))
@@ -992,7 +992,7 @@ def run_error(stim):
     stim.settle()
 
     # beat in cycle 6, the first handshake
-    stim.reset(5)
+    stim.reset(MIN_RESET_CYCLES + 1)
     stim.alu.lag = None
     stim.issue(op(3, 5, 3, 1, dst=6))
     stim.settle()
@@ -1242,19 +1242,19 @@ def run_reset(stim):
         stim.issue(op(8, 2, 3, 4, dst=5))
         stim.issue(op(8, 0, 6, 7, dst=9, mask=0x0FF0F00F))
     stim.idle(rng.randrange(4, 12))
-    stim.reset(6)
+    stim.reset(MIN_RESET_CYCLES + 2)
     read_all(stim, 8, list(range(12)))
     stim.settle()
     probe_flag(stim, 8, 3)
 
     # an access in the first cycle after reset, and in the first ready cycle
-    stim.reset(4)
+    stim.reset(MIN_RESET_CYCLES)
     stim.post(op(8, 0, 1, 2, dst=10))
     stim.tick(rng.getrandbits(128))
     while stim.offer is not None:
         stim.tick()
     stim.settle()
-    stim.reset(5)
+    stim.reset(MIN_RESET_CYCLES + 1)
     stim.idle(6)
     stim.alu.lag = None
     stim.post(op(8, 10, 11, None, dst=11))
@@ -1266,8 +1266,8 @@ def run_reset(stim):
 
     # Minimum resets at random points of random traffic, with rst_n's edges
     # in every place of their cycles, so that the synchronizer first sees the
-    # release at the edge just after it or one cycle later. Lengths of 4 and
-    # 5 release in both parities of the cycles before.
+    # release at the edge just after it or one cycle later. The minimum and
+    # one cycle more release in both parities of the cycles before.
     for i in range(2 * len(EDGES)):
         stop = stim.t + rng.randrange(20, 120)
         while stim.t < stop:
@@ -1353,7 +1353,7 @@ def clear_in_reset_window(stim):
 
 def run_scan(stim):
     rng = stim.rng
-    stim.reset(6)
+    stim.reset(MIN_RESET_CYCLES + 2)
     stim.issue(cfg_detect(1))
     for reg in range(0, 32, 2):
         stim.write(10, reg, uniform=reg % 6 == 0)
@@ -1368,7 +1368,7 @@ def run_scan(stim):
     stim.issue(op(10, 4, 12, 5, dst=7, mask=0x00FFFF00))
     stim.issue(op(10, 0, 6, 8, dst=9))
     stim.settle()
-    stim.reset(5)
+    stim.reset(MIN_RESET_CYCLES + 1)
     stim.issue(cfg_detect(1))
     stim.issue(cfg_rotation(10, 3))
     for _ in range(12):
@@ -1385,8 +1385,8 @@ def run_scan(stim):
     read_all(stim, 10, list(range(32)))
     stim.settle()
 
-    # A shift, then a minimum reset that spans the return to clk: two low
-    # samples on scan_clk and two on clk, all with scan_en low.
+    # A shift, then a minimum reset that spans the return to clk: half of its
+    # low samples on scan_clk and half on clk, all with scan_en low.
     stim.idle(6)
     stim.test_mode = 1
     stim.idle(4)
@@ -1395,9 +1395,9 @@ def run_scan(stim):
     stim.begin_reset()
     stim.idle(2)
     stim.scan_en = 0
-    stim.idle(2)
+    stim.idle(MIN_RESET_CYCLES // 2)
     stim.test_mode = 0
-    stim.idle(2)
+    stim.idle(MIN_RESET_CYCLES // 2)
     stim.end_reset()
     rewrite_after_shift(stim, 10, [3, 11, 19, 4, 12, 20, 6])
 
@@ -1412,7 +1412,7 @@ def run_scan(stim):
     stim.scan_en = 0
     stim.idle(1)
     stim.test_mode = 0
-    stim.idle(3)
+    stim.idle(MIN_RESET_CYCLES - 1)
     stim.end_reset(EDGE_BEFORE_RISE)
     rewrite_after_shift(stim, 10, [0, 8, 16, 1, 2, 27])
 
@@ -1450,7 +1450,7 @@ def rewrite_after_shift(stim, warp, regs):
 
 def run_random(stim, cycles, resets=False, stray=False):
     rng = stim.rng
-    stim.reset(rng.randrange(4, 10))
+    stim.reset(rng.randrange(MIN_RESET_CYCLES, MIN_RESET_CYCLES + 6))
     stim.issue(cfg_detect(1))
     warps = rng.sample(range(WARPS), 5)
     for warp in warps:
@@ -1462,7 +1462,7 @@ def run_random(stim, cycles, resets=False, stray=False):
             stim.alu.rate = rng.choice([1.0, 1.0, 0.7, 0.3])
             stim.alu.hold = rng.random() < 0.15
         if resets and rng.random() < 0.003:
-            stim.reset(rng.randrange(4, 9))
+            stim.reset(rng.randrange(MIN_RESET_CYCLES, MIN_RESET_CYCLES + 5))
             stim.alu.hold = False
         if stray and not stim.alu.pending and rng.random() < 0.01:
             stim.tick(rng.getrandbits(128))

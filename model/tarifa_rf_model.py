@@ -18,7 +18,7 @@ CONFIG_CLEAR_ERROR = 2   # release 1.1: clears wb_error, iss_mask ignored
 # Reset, in cycles counted from cycle 0 of a reset
 FIRST_WORKING_CYCLE = 5
 FIRST_READY_CYCLE = 6
-MIN_RESET_CYCLES = 4
+MIN_RESET_CYCLES = 8
 
 # The design runs on up to the end of cycle s + 5 of a reset whose first low
 # sample ends cycle s, and is held in reset from then on. Writes after cycle s

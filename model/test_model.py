@@ -5,7 +5,9 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from tarifa_rf_model import FULL_MASK, Pins, TarifaRfModel, beat_cycle, conflict_degree  # noqa: E402
+from tarifa_rf_model import (  # noqa: E402
+    FULL_MASK, MIN_RESET_CYCLES, Pins, TarifaRfModel, beat_cycle, conflict_degree,
+)
 
 
 def lane_thread(b, j, q):
@@ -15,7 +17,7 @@ def lane_thread(b, j, q):
 class Driver:
     """Runs the model cycle by cycle and keeps the outputs it gave."""
 
-    def __init__(self, reset_cycles=6):
+    def __init__(self, reset_cycles=MIN_RESET_CYCLES):
         self.model = TarifaRfModel()
         self.outputs = []
         for _ in range(reset_cycles):
@@ -272,7 +274,7 @@ def test_reset_keeps_contents_and_blurs_writes_under_way():
     d.issue(iss_dst=2, iss_dst_en=1, iss_mask=FULL_MASK)
     for _ in range(2):
         d.tick(wb_valid=1, wb_data=0)
-    for _ in range(6):
+    for _ in range(MIN_RESET_CYCLES):
         d.tick(rst_n=0)
     assert d.model.sram[0][1] == kept
     assert d.model.sram[0][2] == [None] * 8 + old[8:]
@@ -290,7 +292,7 @@ def test_reset_window_delivers_beats_due_by_s_plus_5():
     d.until(a + 9 + 1)
     s = d.model.t
     d.tick(rst_n=0)
-    for _ in range(3):
+    for _ in range(MIN_RESET_CYCLES - 1):
         d.tick(rst_n=0)
     for _ in range(12):
         d.tick()
@@ -309,7 +311,8 @@ def test_packet_taken_in_reset_window_is_lost():
     d.tick(rst_n=0)
     out = d.tick(rst_n=0, iss_valid=1, iss_dst=3, iss_dst_en=1)
     assert out.iss_ready == 1
-    d.tick(rst_n=0)
+    for _ in range(MIN_RESET_CYCLES - 3):
+        d.tick(rst_n=0)
     for _ in range(40):
         d.tick()
     assert not any(d.outputs[t].op_valid for t in range(s, s + 44))
@@ -321,7 +324,7 @@ def test_stray_beat_in_window_shows_until_reset_acts():
     d.until(20)
     s = d.model.t
     d.tick(rst_n=0, wb_valid=1)
-    for _ in range(3):
+    for _ in range(MIN_RESET_CYCLES - 1):
         d.tick(rst_n=0)
     for _ in range(6):
         d.tick()
@@ -348,7 +351,7 @@ def test_reset_after_scan_shift():
     d = Driver()
     for _ in range(4):
         d.tick(rst_n=0, scan_en=1)
-    for _ in range(4):
+    for _ in range(MIN_RESET_CYCLES):
         d.tick(rst_n=0)
     release = d.model.t
     for _ in range(16):
@@ -459,7 +462,7 @@ def test_clear_in_reset_window(k):
     d.tick(wb_valid=1)
     s = 20 + k % 2
     d.until(s)
-    for _ in range(max(4, k + 1)):
+    for _ in range(max(MIN_RESET_CYCLES, k + 1)):
         n = d.n
         out = d.tick(rst_n=0, iss_valid=int(n == s + k), iss_cfg=1, iss_dst=2)
         assert n != s + k or out.iss_ready == 1
@@ -475,7 +478,7 @@ def test_set_wins_in_reset_window(k):
     d = Driver()
     s = 20 + k % 2
     d.until(s)
-    for _ in range(4):
+    for _ in range(MIN_RESET_CYCLES):
         n = d.n
         hit = int(n == s + k)
         out = d.tick(rst_n=0, iss_valid=hit, iss_cfg=1, iss_dst=2, wb_valid=hit)
