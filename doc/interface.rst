@@ -320,10 +320,10 @@ same cycle still wins. Every other packet accepted from cycle *s* on is lost
 in the reset, and so is every operand beat due after cycle *s* + 5.
 ``wb_error`` is low from cycle *s* + 6 in every case.
 
-The minimum reset is ``rst_n`` low for 4 cycles of ``clk``, with ``clk``
-running. The synchronizer needs two samples to pass a low level cleanly, and
-two more keep every register in reset for at least one edge even when the
-first and the last sample are uncertain. In capture mode the same holds for
+The minimum reset is ``rst_n`` low for 8 cycles of ``clk``, with ``clk``
+running. Every register first takes the reset at the end of cycle *s* + 5,
+so six low samples put every register in reset before cycle 0, and two more
+cover an uncertain first and last sample. In capture mode the same holds for
 ``scan_clk``. ``test_mode`` may change while ``rst_n`` is low, and the
 samples taken on the two clocks add up.
 
@@ -344,10 +344,13 @@ and the minimum reset must be taken with ``scan_en`` low.
 A scan shift leaves every SRAM's contents unchanged, because no SRAM is
 clocked while ``scan_en`` is high. The edges after ``scan_en`` falls are
 functional edges, and they act on the SRAM enables, addresses and data as
-the shift left them in their scan flip-flops. The bank's reset register is
-on the chain too, so until it has taken a low sample the first edge can also
-load new enables from the shifted pipeline, and the first two edges can
-write two words in each SRAM. A pattern that leaves every flip-flop of the
+the shift left them in their scan flip-flops. At the bank's pins, with
+``rst_n`` low from the first edge after ``scan_en`` falls, the first two
+edges can write two words in each SRAM. At the top the synchronizer and the
+reset pipeline are on the chain too, so with ``rst_n`` low from the first
+edge the banks take the reset only at the sixth edge, and each of the first
+six edges can write one word in each SRAM. A reset that starts later lets
+more edges write. A pattern that leaves every flip-flop of the
 chain at 0 keeps all SRAM words through the reset that follows. Shifting an alternating stream
 (0101...) for at least the chain's length does that in one of its two
 phases, because every flip-flop of an inverting chain then holds the same
@@ -361,13 +364,17 @@ Modes
 Mode        ``test_mode`` ``scan_en`` Behaviour
 =========== ============= =========== =============================================
 ``func``    0             0           functional, clocked by ``clk``
-``shift``   1             1           every register shifts its chain on ``scan_clk``
+``shift``   1             1           every register shifts its chain on
+                                      ``scan_clk``, and the functional inputs
+                                      have no effect
 capture     1             0           functional, clocked by ``scan_clk``
+                                      (``clk`` has no effect)
 =========== ============= =========== =============================================
 
 Capture is not a timing mode of its own. Its paths are those of ``func`` at
 the scan clock's far longer period. ``test_mode`` may change only while both
-clocks are low.
+clocks are low. A change keeps every register, so traffic runs on across it
+in cycles of the selected clock.
 
 The scan chain runs from ``scan_in`` through the registers of ``u_bank0`` to
 ``u_bank7`` and then through the top's own registers to ``scan_out``. Each
@@ -523,7 +530,7 @@ end of *s* + 1 to end of 0    every register takes its reset value, and every
 
 The minimum reset is ``rst_n`` low in one cycle, with ``scan_en`` low in that
 cycle and the next. The top's minimum reset holds the bank's ``rst_n`` low
-for at least two cycles, because the reset pipeline only delays the
+for at least six cycles, because the reset pipeline only delays the
 synchronizer's samples. Reset clears the uniform flags and the read and
 write pipelines but not the SRAMs. A write-back cut by a reset is not
 resumed, and the next beat is beat 0 of a new write-back.
