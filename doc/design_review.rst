@@ -334,9 +334,11 @@ faults. Rows 30 to 33 were found while it was built.
    * - 30
      - The edges after ``scan_en`` falls are functional edges. The
        chip-enable, write-enable, address and data registers hold what the
-       shift left in them, and so does the bank's reset register, so the
-       first two edges can write two words in each SRAM, and a shift
-       followed by a reset does not by itself keep the SRAMs.
+       shift left in them, and so does the bank's reset register, so at
+       the bank's pins the first two edges can write two words in each
+       SRAM. At the top the reset pipeline is on the chain too, and the
+       first six edges can write six words. A shift followed by a reset
+       does not by itself keep the SRAMs.
      - minor
      - The interface note states that a shift leaves every SRAM unchanged
        and that the edge after it acts on the shifted values, and how a

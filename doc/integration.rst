@@ -216,7 +216,7 @@ Reset
 stages, the last inside each bank, so that the top and the eight banks leave
 reset at the same edge. Every register has a synchronous reset.
 
-The minimum reset is ``rst_n`` low for 4 cycles of ``clk`` with ``clk``
+The minimum reset is ``rst_n`` low for 8 cycles of ``clk`` with ``clk``
 running, or of ``scan_clk`` in capture, and always with ``scan_en`` low. A
 change of ``rst_n`` near a clock edge may be taken at that edge or the next,
 so copies that share one ``rst_n`` may leave reset a cycle apart. Each core's
@@ -340,11 +340,12 @@ chain shifts, except the gate in front of each SRAM, which ``scan_en`` holds
 shut. Capture is not a timing mode of its own, since its paths are those of
 ``func`` at the scan clock's far longer period. A shift must be followed by a
 reset with ``scan_en`` low, because the reset pipeline is on the chain. A
-shift leaves every SRAM word unchanged, but the first two edges after
-``scan_en`` falls act on the SRAM inputs as the shift left them and can write
-two words in each SRAM, unless the pattern leaves every flip-flop of the
-chain at 0 (Tarifa-RF interface note, section Reset). The bank's shift
-testbench showed both cases on the routed bank (run r27).
+shift leaves every SRAM word unchanged, but the first six edges after
+``scan_en`` falls, with ``rst_n`` low from the first, act on the SRAM inputs
+as the shift left them and can write six words in each SRAM, unless the
+pattern leaves every flip-flop of the chain at 0 (Tarifa-RF interface note,
+section Reset). The bank's shift testbench showed both cases at the routed
+bank's pins, where the first two edges write (run r27).
 
 Power and supply
 ----------------
@@ -607,9 +608,13 @@ to 1.5):
   row-buffer entry, which the issue spacing never allocates, so they change
   no output under any input. Their proofs end at the frame or CPU limit
   without a verdict.
-- One (2) inverts a clock gate's test enable, which shows only while
-  ``scan_en`` is high. Its set-aside check ends at its CPU limit without a
-  verdict.
+- One (2) inverts the test enable of ``u_bank3``'s port clock gate. With
+  ``scan_en`` low the gate is then always open, so in mode ``func`` the
+  port register loads in every cycle and ``op_data`` falls to zero after a
+  cycle without a beat. The change shows at the bank's pins, where the
+  bank's testbench catches it, but no input at the top's ports reaches it,
+  because the crossbar takes a bank's port only in the cycle after a load.
+  Its set-aside check ends at its CPU limit without a verdict.
 
 ``make schedule-check`` holds the invariants behind these survivors on all
 twelve runs of the top's testbench. ``make schedule-proof`` proves the

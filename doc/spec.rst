@@ -174,12 +174,11 @@ trunk along it to the eight bank clock pins.
 Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis, mode
 ``shift`` holds both at 1. Clock gates (``rf_clock_gate``) sit on each
 row-buffer entry, the row assembly, the port register, the SRAM input
-registers, the write-back edge registers and the uniform flags in a bank, and
-on the destination queue and each receive register at the top. Their test
-enable is ``scan_en``, so every register shifts in mode ``shift``. The gate in
-front of each SRAM's clock pin is the exception: ``scan_en`` holds its enable
-low and its test enable is tied low, so no SRAM is clocked in a shift
-(section `Release 1.2`_).
+registers, the write-back edge registers and the uniform flags in a bank.
+Their test enable is ``scan_en``, so every register shifts in mode
+``shift``. The gate in front of each SRAM's clock pin is the exception:
+``scan_en`` holds its enable low and its test enable is tied low, so no SRAM
+is clocked in a shift (section `Release 1.2`_).
 
 Scan
 ~~~~
