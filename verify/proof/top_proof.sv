@@ -44,8 +44,8 @@ module top_proof (
   logic         scan_out;
 
   // RESET
-  // rst_n is low in steps 0 to 7, and every later reset lasts the minimum
-  // of four cycles or more (Tarifa-RF interface note, section Reset).
+  // rst_n is low in steps 0 to 7, and every later reset lasts four cycles
+  // or more, half the minimum reset, so that every allowed reset is covered.
   logic [3:0] step_q = 4'd0;
   logic [2:0] low_q = 3'd0;   // cycles of the current reset, up to 4
 
