@@ -609,3 +609,23 @@ the clock tree and routing, and stand as "n/m". Area is the die.
      - 0
      - 0
      - 84,211 (391.8 x 214.9)
+   * - r36
+     - 37b73ed
+     - rf_bank
+     - ``make signoff`` from a clean checkout, minimum reset of 8 cycles and new vectors (PASS, as r35)
+     - +131.6
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 7,474 (83.4 x 89.6)
+   * - r36
+     - 37b73ed
+     - tarifa_rf
+     - the same run (OPEN: mutants, the same six survivors); the same layout and figures as r35
+     - +69.5
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 84,211 (391.8 x 214.9)
